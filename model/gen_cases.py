@@ -1,0 +1,426 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import tempfile
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import pdet_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+MASK = (1 << 64) - 1
+GOLDEN = 0x9E3779B97F4A7C15
+LEVELS = 64
+
+
+class Random:
+    # splitmix64, so that no case depends on a library generator
+    def __init__(self, seed):
+        self.state = seed & MASK
+
+    def next(self):
+        self.state = (self.state + GOLDEN) & MASK
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK
+        return z ^ (z >> 31)
+
+    def between(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+
+def noise(shape, seed, low, high):
+    count = int(np.prod(shape))
+    z = np.arange(count, dtype=np.uint64) + np.uint64((seed * GOLDEN) & MASK)
+    z = (z ^ (z >> np.uint64(30))) * np.uint64(0xBF58476D1CE4E5B9)
+    z = (z ^ (z >> np.uint64(27))) * np.uint64(0x94D049BB133111EB)
+    z = z ^ (z >> np.uint64(31))
+    values = (z % np.uint64(high - low + 1)).astype(np.int64) + low
+    return values.reshape(shape)
+
+
+def box(rng, width, height, min_size, max_size):
+    box_width = rng.between(min_size[0], max_size[0])
+    box_height = rng.between(min_size[1], max_size[1])
+    left = rng.between(-box_width // 2, width - box_width // 2)
+    top = rng.between(-box_height // 2, height - box_height // 2)
+    return slice(max(top, 0), max(top + box_height, 0)), slice(max(left, 0), max(left + box_width, 0))
+
+
+def smooth_field(width, height, spacing, amplitude, rng):
+    # coarse random grid, bilinear in integers
+    grid = noise((height // spacing + 2, width // spacing + 2), rng.next(), -amplitude, amplitude)
+    x = np.arange(width)
+    y = np.arange(height)
+    gx, fx = x // spacing, (x % spacing)[None, :]
+    gy, fy = y // spacing, (y % spacing)[:, None]
+    total = (grid[gy][:, gx] * (spacing - fx) * (spacing - fy)
+             + grid[gy][:, gx + 1] * fx * (spacing - fy)
+             + grid[gy + 1][:, gx] * (spacing - fx) * fy
+             + grid[gy + 1][:, gx + 1] * fx * fy)
+    return total // (spacing * spacing)
+
+
+def scene(width, height, rng):
+    x = np.arange(width, dtype=np.int64)[None, :]
+    y = np.arange(height, dtype=np.int64)[:, None]
+    area = width * height
+
+    # sixteenths of a grey level until the final clip
+    image = np.full((height, width), rng.between(90, 160) * 16, dtype=np.int64)
+    ramp = 960 // width + 1
+    image += rng.between(-ramp, ramp) * x + rng.between(-12, 12) * y
+    image += smooth_field(width, height, rng.between(6, 16), rng.between(400, 1100), rng)
+
+    for _ in range(1 + area // 2000):
+        centre_x = rng.between(0, width - 1)
+        centre_y = rng.between(-10, height + 10)
+        radius = rng.between(6, 40)
+        amplitude = rng.between(600, 2400) * (1 if rng.between(0, 1) else -1)
+        distance = (x - centre_x) ** 2 + (y - centre_y) ** 2
+        image += amplitude * np.maximum(radius * radius - distance, 0) // (radius * radius)
+
+    # upright bars
+    for _ in range(1 + area // 2500):
+        rows, columns = box(rng, width, height, (5, 24), (24, 72))
+        image[rows, columns] += rng.between(300, 1500) * (1 if rng.between(0, 1) else -1)
+
+    # slanted edges
+    for _ in range(1 + area // 4000):
+        rows, columns = box(rng, width, height, (16, 16), (64, 64))
+        slope_x = rng.between(-3, 3)
+        slope_y = rng.between(-3, 3) or 1
+        step = rng.between(300, 1200) * (1 if rng.between(0, 1) else -1)
+        local_x = x[:, columns] - columns.start
+        local_y = y[rows, :] - rows.start
+        image[rows, columns] += np.where(slope_x * local_x + slope_y * local_y > 8 * slope_y, step, 0)
+
+    # texture
+    for _ in range(1 + area // 2500):
+        rows, columns = box(rng, width, height, (8, 8), (64, 48))
+        amplitude = rng.between(4, 40) * 16
+        region = image[rows, columns]
+        region += noise(region.shape, rng.next(), -amplitude, amplitude)
+
+    grain = rng.between(8, 48)
+    image += noise(image.shape, rng.next(), -grain, grain)
+    pixels = np.clip(image // 16, 0, 255)
+
+    # flat patches
+    for _ in range(area // 6000):
+        rows, columns = box(rng, width, height, (8, 8), (40, 32))
+        pixels[rows, columns] = rng.between(0, 255)
+    return pixels.astype(np.uint8)
+
+
+def random_weights(rng, low, high, offsets=model.OFFSETS):
+    return noise((offsets, 64, model.LANES), rng.next(), low, high)
+
+
+def pick_threshold(scores, rng, low=0.08, high=0.25):
+    ordered = np.sort(scores.reshape(-1))[::-1]
+    fraction = low + (high - low) * rng.between(0, 1000) / 1000
+    count = max(1, round(fraction * len(ordered)))
+    return int(ordered[count - 1])
+
+
+def threshold_word(value, upper=0):
+    field_bits = value & ((1 << model.THRESHOLD_BITS) - 1)
+    if upper is None:
+        return value & 0xFFFFFFFF
+    return (upper << model.THRESHOLD_BITS) | field_bits
+
+
+@dataclass
+class Case:
+    name: str
+    covers: str
+    mag_threshold: int
+    weights: np.ndarray
+    levels: list = field(default_factory=list)
+    thresholds: list = field(default_factory=list)
+
+
+def fill_thresholds(case, rng, junk=False, chosen=None):
+    words = []
+    for level in range(LEVELS):
+        upper = rng.between(0, 1023) if junk else None
+        words.append(threshold_word(rng.between(-(1 << 21), (1 << 21) - 1), upper))
+    for index, image in case.levels:
+        if chosen and index in chosen:
+            value = chosen[index]
+        else:
+            scores = model.level_scores(image, case.weights, case.mag_threshold)
+            value = pick_threshold(scores, rng) if scores.size else rng.between(-5000, 5000)
+        upper = rng.between(0, 1023) if junk else None
+        words[index] = threshold_word(value, upper)
+    case.thresholds = words
+    return case
+
+
+def workload():
+    rng = Random(0x5EED0001)
+    weights = random_weights(rng, -64, 63)
+    image = scene(1920, 72, rng)
+    levels = [(0, image)]
+    for index in range(1, 5):
+        source = levels[-1][1].astype(np.int32)[:64]
+        half = (source[:, 0::2] + source[:, 1::2] + 1) // 2
+        levels.append((index, half.astype(np.uint8)))
+    case = Case("workload", "sustained rate on a 1920 x 72 level and a four-level pyramid, "
+                "MAG_THRESHOLD at its reset value", 16, weights, levels)
+    return fill_thresholds(case, rng)
+
+
+def random_case(name, seed, mag_threshold, junk):
+    rng = Random(seed)
+    weights = random_weights(rng, -128, 127)
+    used = set()
+    levels = []
+    while len(levels) < 3:
+        index = rng.between(0, LEVELS - 1)
+        if index in used:
+            continue
+        used.add(index)
+        levels.append((index, scene(rng.between(32, 160), rng.between(64, 96), rng)))
+    note = "random upper threshold bits [31:22], which are ignored" if junk else "MAG_THRESHOLD 0, so only a zero gradient is unlabelled"
+    case = Case(name, f"random sizes, level indices and full-range weights, with {note}",
+                mag_threshold, weights, levels)
+    return fill_thresholds(case, rng, junk)
+
+
+def widths():
+    rng = Random(0x5EED0004)
+    weights = random_weights(rng, -96, 95)
+    levels = [(4, scene(32, 64, rng)), (5, scene(37, 64, rng)), (6, scene(1001, 64, rng))]
+    case = Case("widths", "the narrowest level, a five-pixel and a one-pixel last beat, "
+                "single windows detected at exactly their threshold", 12, weights, levels)
+
+    # a single window is kept as a detection, at exactly its own score
+    chosen = {}
+    for index, image in levels[:2]:
+        chosen[index] = int(model.level_scores(image, weights, 12)[0, 0])
+    return fill_thresholds(case, rng, chosen=chosen)
+
+
+def backtoback():
+    rng = Random(0x5EED0005)
+    weights = random_weights(rng, -80, 79)
+    levels = [(12, scene(96, 64, rng)), (33, scene(64, 72, rng)), (63, scene(128, 80, rng))]
+    case = Case("backtoback", "levels back to back with heights that are multiples of 8, "
+                "each judged by its own threshold and index", 20, weights, levels)
+    return fill_thresholds(case, rng)
+
+
+def extreme():
+    rng = Random(0x5EED0006)
+    signs = noise((model.OFFSETS, 64, model.LANES), rng.next(), 0, 1)
+    weights = np.where(signs == 1, 127, -128)
+
+    # label 0 pairs (word 0) add, label 4 pairs (word 36) subtract
+    weights[:, 0, :] = 127
+    weights[:, 36, :] = -128
+
+    x = np.arange(256)
+    triangle = np.where(x % 128 < 64, x % 128, 128 - x % 128) * 3
+    sawtooth = 254 - 2 * (x % 128)
+    levels = [(2, np.tile(triangle, (72, 1)).astype(np.uint8)),
+              (61, np.tile(sawtooth, (72, 1)).astype(np.uint8))]
+    case = Case("extreme", "weights at +127 and -128, half-cell sums at the six-offset limits, "
+                "cell sums beyond 16 bits, scores and thresholds beyond 2^20 of both signs", 3, weights, levels)
+    return fill_thresholds(case, rng)
+
+
+def runstop(name, seed, mag_threshold, covers):
+    rng = Random(seed)
+    weights = random_weights(rng, -100, 99)
+    levels = [(0, scene(128, 64, rng)), (1, scene(128, 64, rng))]
+    case = Case(name, covers, mag_threshold, weights, levels)
+    return fill_thresholds(case, rng)
+
+
+def small():
+    rng = Random(0x5EED0009)
+    weights = random_weights(rng, -64, 63)
+    case = Case("small", "one short level for the reset and interface tests", 16, weights, [(0, scene(64, 64, rng))])
+    return fill_thresholds(case, rng)
+
+
+def all_cases():
+    return [
+        workload(),
+        random_case("random_a", 0x5EED0002, 0, False),
+        random_case("random_b", 0x5EED0003, 37, True),
+        widths(),
+        backtoback(),
+        extreme(),
+        runstop("runstop_a", 0x5EED0007, 16, "first phase of a stop, reload and restart"),
+        runstop("runstop_b", 0x5EED0008, 28, "second phase, with new weights, thresholds and MAG_THRESHOLD "
+                "for the same level indices"),
+        small(),
+    ]
+
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(folder, case, eco):
+    folder.mkdir(parents=True, exist_ok=True)
+    found = []
+    beats = []
+    sizes = []
+    windows = 0
+    for index, image in case.levels:
+        height, width = image.shape
+        scores = model.level_scores(image, case.weights, case.mag_threshold, eco=eco)
+        found += model.detections(index, scores, case.thresholds[index])
+        beats += model.pixel_beats(image)
+        sizes.append((index << 24) | (height << 12) | width)
+        windows += scores.size
+
+    meta = [len(case.levels), case.mag_threshold, len(found), len(beats)] + sizes
+    write_lines(folder / "meta.hex", meta, 8)
+    write_lines(folder / "beats.hex", beats, 16)
+    write_lines(folder / "weights.hex", model.weight_words(case.weights), 64)
+    write_lines(folder / "thresholds.hex", case.thresholds, 8)
+    write_lines(folder / "expected.hex", [model.det_tdata(hit) for hit in found] or [0], 16)
+    return windows, found
+
+
+README_HEAD = """Bench cases
+===========
+
+This file and the case folders listed below are written by
+``model/gen_cases.py`` from the reference model, with fixed seeds. They must
+not be edited by hand. Change the generator, run
+``python3 model/gen_cases.py`` and commit both.
+``python3 model/gen_cases.py --check`` regenerates the cases into a
+temporary folder and fails if any of these files differs, is missing or is
+not generated.
+
+Files
+-----
+
+All files are hex text with one value per line, read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - contents
+   * - ``meta.hex``
+     - 4 + N
+     - level count N, MAG_THRESHOLD, expected detection count D, beat
+       count B, then per level ``(index << 24) | (height << 12) | width``
+       in stream order
+   * - ``beats.hex``
+     - B
+     - ``pix_tdata`` of every beat, level by level and row by row, bytes
+       past a row's last pixel are 0
+   * - ``weights.hex``
+     - 384
+     - line ``64 * bank + word`` is that weight macro word, lane p in
+       bits [8p+7:8p]
+   * - ``thresholds.hex``
+     - 64
+     - THRESHOLD word of levels 0 to 63, as written
+   * - ``expected.hex``
+     - D, at least 1
+     - ``det_tdata`` of every detection in emission order, a single 0 when
+       D is 0
+
+The expected detections assume ``det_tready`` held high. They are those of
+the base revision. The threshold of every level in a case equals one of that
+level's window scores, so the equality case of the comparison is always
+present. ``python3 model/gen_cases.py --eco --out DIR`` writes
+the same cases with the edge-pair skip of the ECO revision into DIR.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - levels (index: width x height)
+     - MAG_THRESHOLD
+     - windows
+     - detections
+     - covers
+"""
+
+
+def readme(rows):
+    text = README_HEAD
+    for case, windows, found in rows:
+        sizes = ", ".join(f"{index}: {image.shape[1]} x {image.shape[0]}" for index, image in case.levels)
+        text += (f"   * - ``{case.name}``\n"
+                 f"     - {sizes}\n"
+                 f"     - {case.mag_threshold}\n"
+                 f"     - {windows}\n"
+                 f"     - {len(found)}\n"
+                 f"     - {case.covers}\n")
+    return text
+
+
+def generate(target, eco=False, verbose=False):
+    rows = []
+    for case in all_cases():
+        windows, found = write_case(target / case.name, case, eco)
+        rows.append((case, windows, found))
+        if verbose:
+            print(f"{case.name:12s} windows {windows:5d} detections {len(found):4d}")
+    (target / "README.rst").write_text(readme(rows))
+
+
+def compare(expected, actual):
+    # only the case folders and the readme belong to the generator
+    owned = {path.name for path in expected.iterdir()}
+    differences = []
+    expected_files = {path.relative_to(expected) for path in expected.rglob("*") if path.is_file()}
+    actual_files = {path.relative_to(actual) for path in actual.rglob("*")
+                    if path.is_file() and path.relative_to(actual).parts[0] in owned}
+    for name in sorted(expected_files - actual_files):
+        differences.append(f"missing: {name}")
+    for name in sorted(actual_files - expected_files):
+        differences.append(f"not generated: {name}")
+    for name in sorted(expected_files & actual_files):
+        if (expected / name).read_bytes() != (actual / name).read_bytes():
+            differences.append(f"differs: {name}")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--eco", action="store_true")
+    parser.add_argument("--out", type=Path)
+    arguments = parser.parse_args()
+
+    target = arguments.out or CASES
+    if arguments.check:
+        if not target.is_dir():
+            print(f"no cases at {target}")
+            return 1
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(Path(scratch), arguments.eco)
+            differences = compare(Path(scratch), target)
+        for line in differences:
+            print(line)
+        print("cases match the generator" if not differences else f"{len(differences)} files differ")
+        return 1 if differences else 0
+
+    if arguments.eco and target.resolve() == CASES.resolve():
+        print("eco cases go to their own folder (--out)")
+        return 1
+    generate(target, arguments.eco, verbose=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

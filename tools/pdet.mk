@@ -1,0 +1,37 @@
+# tool commands for the Makefile; RTL, SDC_FUNC, SDC_SHIFT, BUILD, THREADS and PYTHON come from it
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+EQUIV_DIR = $(BUILD)/equiv
+
+# synthesis: writes $(SYNTH_DIR)/pdet.v, its reports and the stages that guide the equivalence check
+SYNTH = mkdir -p $(SYNTH_DIR) && THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# layout stages: $(call PNR,flow/STAGE.tcl) runs one stage in batch, logged to $(FLOW_DIR)/STAGE.log
+# The stage scripts read their inputs from these environment variables:
+#   PDET_NETLIST    synthesized netlist
+#   PDET_SDC        functional constraints, the ones the flow times and repairs against
+#   PDET_SHIFT_SDC  shift constraints
+#   PDET_FLOW       folder of the stages' databases, DEF, GDS and reports (final.def, final.gds)
+#   PDET_THREADS    thread count
+#   PDET_SEED       placement seed, 1 if unset
+#   PLATFORM_DIR    the ASAP7 platform, exported by the Makefile
+PNR_ENV = PDET_NETLIST=$(SYNTH_DIR)/pdet.v PDET_SDC=$(SDC_FUNC) PDET_SHIFT_SDC=$(SDC_SHIFT) PDET_FLOW=$(FLOW_DIR) PDET_THREADS=$(THREADS)
+PNR = mkdir -p $(FLOW_DIR) && $(PNR_ENV) $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/$(basename $(notdir $(1))).log $(1)
+
+# four-state simulation: $(SIM) -f FILES.f --top TOP --seed N
+SIM = $(POPPY) sim --threads 4
+
+# equivalence with the RTL of design.json: $(EQUIV) NETLIST FOLDER [STAGES]
+# exit 0 only on a proof; the job, reference and log stay in FOLDER
+EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) $(PYTHON) tools/equiv.py
+
+# every tool of this file is on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -1,0 +1,25 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir [expr {[info exists ::env(PDET_FLOW)] ? $::env(PDET_FLOW) : "build/flow"}]
+set stage [expr {[info exists ::env(PDET_PICTURE_STAGE)] ? $::env(PDET_PICTURE_STAGE) : "5_place"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256} {
+    read_lef $platform/lef/$sram.lef
+}
+read_def $flow_dir/$stage.def
+
+# cells, macros and pins; the supply mesh and rails would hide them
+# Display controls need the viewer, so the picture is taken inside it.
+set picture $flow_dir/$stage.png
+gui::show {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    save_image -width 800 $picture
+    exit
+} false

@@ -1,0 +1,66 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir [expr {[info exists ::env(PDET_FLOW)] ? $::env(PDET_FLOW) : "build/flow"}]
+set threads [expr {[info exists ::env(PDET_THREADS)] ? $::env(PDET_THREADS) : 4}]
+set seed [expr {[info exists ::env(PDET_SEED)] ? $::env(PDET_SEED) : 1}]
+file mkdir $flow_dir/reports
+set_thread_count $threads
+
+# libraries
+# Synthesis maps to all three thresholds, so every stage reads them all at the slow corner.
+set vt_tags {L R SL}
+set srams {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256}
+set nldm $platform/lib/NLDM
+
+# cells that repairs must leave alone, as in synthesis
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG* DFF* DHL* DLL*
+}
+
+# flops take the leftmost threshold, and so do the cells the flow adds itself
+set flop_vt L
+
+proc read_libraries {} {
+    foreach tag $::vt_tags {
+        set vt [string map {L LVT R RVT SL SLVT} $tag]
+        read_liberty [glob $::nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [glob $::nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        }
+    }
+    foreach sram $::srams {
+        read_liberty $::nldm/$sram.lib
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach tag $::vt_tags {
+        read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach sram $::srams {
+        read_lef $::platform/lef/$sram.lef
+    }
+}
+
+# signal layers and wire values
+# M8 and M9 carry only the grid. The platform gives them no resistance, which stops
+# the drop analysis, so they get the extraction rules' values.
+proc set_layers {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# scan twin of a flop master, empty for cells that are no flops
+# DFFHQx4 has Q and no twin, and set-reset flops have none either: both are errors.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(L|R|SL)$} $master_name -> edge size vt]} {
+        return SDF${edge}${size}_ASAP7_75t_$vt
+    }
+    if {[string match DFF* $master_name]} {
+        error "flop $master_name has no scan twin"
+    }
+    return ""
+}

@@ -13,9 +13,8 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
 CHAIN_SPREAD_PCT = 5.0
-TRIAL_WIDTH = 275.0
-COLUMN_TOLERANCE_UM = 0.5
 LEAST_ROWS_UM = 14.0
+BAND_UM = 15.0
 ROWS_BELOW_UM = 15.0
 MOST_STACK_UM = 168.0
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
@@ -24,29 +23,29 @@ SUPPLY_LAYERS = ("M8", "M9")
 CLOCKS = ("clk", "lite_clk", "link_clk")
 SYNC_PATTERN = re.compile(r"sync")
 
-# macro plan: instance, left edge of its column in the trial core (um),
-# orientation (FN is mirrored about the y axis, pins east), place in its stack
-MACROS = (
-    ("u_grad_row0", 0.0, "FN", 0),
-    ("u_grad_row1", 0.0, "FN", 1),
-    ("u_label_row", 0.0, "FN", 2),
-    ("u_weight0", 36.7, "FN", 0),
-    ("u_weight1", 36.7, "FN", 1),
-    ("u_weight2", 36.7, "FN", 2),
-    ("u_weight3", 120.0, "N", 0),
-    ("u_weight4", 120.0, "N", 1),
-    ("u_weight5", 120.0, "N", 2),
-    ("u_partial0", 183.2, "N", 0),
-    ("u_partial1", 183.2, "N", 1),
-    ("u_score_line", 241.8, "N", 0),
+# macro plan, west to east: column, orientation (FN is mirrored about the y
+# axis, pins east), macros from the north edge down
+COLUMNS = (
+    ("front_macros", "FN", ("u_grad_row0", "u_grad_row1", "u_label_row")),
+    ("west_banks", "FN", ("u_weight0", "u_weight1", "u_weight2")),
+    ("middle_banks", "N", ("u_weight3", "u_weight4", "u_weight5")),
+    ("east_banks", "FN", ("u_weight6", "u_weight7")),
+    ("partials", "N", ("u_partial0", "u_partial1")),
+    ("score_line", "N", ("u_score_line",)),
 )
+# columns that stand against the pinless edge of the column before them
+ABUTTED = ("east_banks",)
+# weight banks get a band for their ports in front of their pins
+BANK = re.compile(r"^u_weight\d")
+MACROS = tuple((name, column, orient, index)
+               for column, orient, names in COLUMNS for index, name in enumerate(names))
 
 # pin plan: port pattern, edge, stretch of the edge as a share of the core
 # width (north and south) or "below" the lowest macro of the edge column
 PINS = (
     (r"pix_", "north", (0.0, 1 / 3)),
     (r"det_", "north", (2 / 3, 1.0)),
-    (r"cfg_|clk$|rst_n$|lite_clk$|lite_rst_n$", "north", (1 / 4, 3 / 4)),
+    (r"cfg_|clk$|rst_n$|lite_clk$|lite_rst_n$", "north", (1 / 5, 4 / 5)),
     (r"link_in_|link_clk$|link_rst_n$", "west", "below"),
     (r"link_out_", "east", "below"),
     (r"scan_", "south", (0.0, 1.0)),
@@ -311,7 +310,6 @@ def transformed(component, master, design):
 
 
 def check_macros(check, design, lef, core):
-    width = core[2] - core[0]
     site = round(lef.site[0] * design.units) if lef.site else 54
     blocks = {name: c for name, c in design.components.items()
               if lef.masters.get(c["master"], {}).get("class", "").startswith("BLOCK")}
@@ -333,7 +331,7 @@ def check_macros(check, design, lef, core):
         placed[name] = (box, side, column, index, component)
         if component["orient"] != orient:
             check.fail("macro orientation", f"{name} is {component['orient']}, planned {orient}")
-        if (box[0] - core[0]) % site:
+        if (box[0] - core[0]) % site and column not in ABUTTED:
             check.fail("macro position", f"{name} x {design.um(box[0]):.3f} is off the site grid")
         pins = [r for pin in master["pins"].values() if pin["use"] == "SIGNAL" for r in pin["rects"]]
         track = design.tracks.get(("Y", "M4"))
@@ -352,49 +350,71 @@ def check_macros(check, design, lef, core):
                     check.fail("keep-out", f"a row at y {design.um(y):.3f} enters the keep-out of {name}")
                     break
 
-    # columns, stacks, pin sides
-    columns = sorted({column for _, column, _, _ in MACROS})
-    for column in columns:
+    # columns: extent, pin side and stack
+    columns = []
+    for column, _, names in COLUMNS:
         stack = sorted((item for item in placed.values() if item[2] == column), key=lambda item: item[3])
         if not stack:
             continue
-        names = [n for n, c, _, _ in MACROS if c == column]
+        sides = {item[1] for item in stack}
         left = min(item[0][0] for item in stack)
         right = max(item[0][2] for item in stack)
-        if column == columns[0]:
-            expected, actual = core[0], left
-        elif column == columns[-1]:
-            expected, actual = core[2], right
-            if actual > expected or expected - actual >= site:
-                check.fail("macro position", f"column {names} ends at {design.um(actual):.3f}, not on the east core edge")
-            expected = actual
-        else:
-            expected, actual = core[0] + column / TRIAL_WIDTH * width, left
-        if abs(design.um(actual - expected)) > COLUMN_TOLERANCE_UM:
-            check.fail("macro position", f"column {names} at x {design.um(actual):.3f}, planned {design.um(expected):.3f}")
+        columns.append((column, names, left, right, sides.pop() if len(sides) == 1 else "other", stack))
         top = core[3]
         for box, side, _, index, component in stack:
             if box[3] != top:
                 what = "north core edge" if index == 0 else "the macro above"
                 check.fail("macro position", f"{names[index]} top at {design.um(box[3]):.3f}, not flush with {what} at {design.um(top):.3f}")
             top = box[1]
-        height = design.um(core[3] - top)
-        if height > MOST_STACK_UM + 1e-6:
-            check.fail("macro position", f"column {names} stacks {height:.1f} um, more than {MOST_STACK_UM}")
-        if design.um(top - core[1]) < ROWS_BELOW_UM:
-            check.fail("macro position", f"column {names} leaves {design.um(top - core[1]):.1f} um of rows below it")
-        for box, side, _, index, component in stack:
-            if side == "east":
-                others = [b[0][0] for b in placed.values() if b[0][0] >= box[2] and b[0][1] < box[3] and b[0][3] > box[1]]
-                room = min(others + [core[2]]) - box[2]
-            elif side == "west":
-                others = [b[0][2] for b in placed.values() if b[0][2] <= box[0] and b[0][1] < box[3] and b[0][3] > box[1]]
-                room = box[0] - max(others + [core[0]])
-            else:
+            if side == "other":
                 check.fail("macro orientation", f"{names[index]} pins face no side")
-                continue
-            if design.um(room) < LEAST_ROWS_UM:
-                check.fail("macro orientation", f"{names[index]} pins face {side} onto {design.um(room):.1f} um, not the logic")
+
+        # column height against the core
+        height = design.um(core[3] - top)
+        below = design.um(top - core[1])
+        check.note(f"column {column}: {height:.1f} um of macros, {below:.1f} um of rows below, core {design.um(core[3] - core[1]):.3f} um high")
+        if height > MOST_STACK_UM + 1e-6:
+            check.fail("column height", f"column {column} stacks {height:.1f} um, more than {MOST_STACK_UM}")
+        if below < ROWS_BELOW_UM:
+            check.fail("column height", f"column {column} leaves {below:.1f} um of rows below it, less than {ROWS_BELOW_UM}")
+
+    # order west to east, the edge columns and abutment
+    planned = [column for column, _, _ in COLUMNS]
+    if columns and columns[0][0] == planned[0] and columns[0][2] != core[0]:
+        check.fail("macro position", f"column {planned[0]} at x {design.um(columns[0][2]):.3f}, not on the west core edge")
+    if columns and columns[-1][0] == planned[-1]:
+        right = columns[-1][3]
+        if right > core[2] or core[2] - right >= site:
+            check.fail("macro position", f"column {planned[-1]} ends at {design.um(right):.3f}, not on the east core edge")
+    for before, after in zip(columns, columns[1:]):
+        if after[0] in ABUTTED:
+            if after[2] != before[3]:
+                check.fail("macro position", f"column {after[0]} at x {design.um(after[2]):.3f} does not abut {before[0]} at {design.um(before[3]):.3f}")
+            if before[4] != "west" or after[4] != "east":
+                check.fail("macro orientation", f"columns {before[0]} and {after[0]} abut on a pin edge")
+        elif after[2] <= before[3]:
+            check.fail("macro position", f"column {after[0]} at x {design.um(after[2]):.3f} is not east of {before[0]}")
+
+    # room in front of every pin edge
+    # A bank edge needs a band for its ports, any other pin edge rows for its
+    # logic, and a gap that two pin edges face must hold both.
+    def need(item):
+        return BAND_UM if BANK.match(item[1][0]) else LEAST_ROWS_UM
+    for position, item in enumerate(columns):
+        if item[4] == "east":
+            neighbour = columns[position + 1] if position + 1 < len(columns) else None
+            room = (neighbour[2] if neighbour else core[2]) - item[3]
+            facing = neighbour is not None and neighbour[4] == "west"
+        elif item[4] == "west":
+            neighbour = columns[position - 1] if position > 0 else None
+            room = item[2] - (neighbour[3] if neighbour else core[0])
+            facing = neighbour is not None and neighbour[4] == "east"
+        else:
+            continue
+        wanted = need(item) + (need(neighbour) if facing else 0.0)
+        what = f"column {neighbour[0]}" if neighbour else "the core edge"
+        if design.um(room) < wanted - 1e-6:
+            check.fail("pin escape", f"column {item[0]} pins face {item[4]} onto {design.um(room):.1f} um before {what}, less than {wanted:.0f}")
     return placed
 
 
@@ -402,7 +422,7 @@ def check_pins(check, design, lef, core, placed):
     die = design.die
     width = core[2] - core[0]
     below = {}
-    for edge, column in (("west", 0.0), ("east", MACROS[-1][1])):
+    for edge, column in (("west", COLUMNS[0][0]), ("east", COLUMNS[-1][0])):
         bottoms = [item[0][1] for item in placed.values() if item[2] == column]
         below[edge] = min(bottoms) if bottoms else core[3]
     counts = {"north": 0, "south": 0, "west": 0, "east": 0}

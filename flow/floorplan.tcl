@@ -79,21 +79,26 @@ foreach line $figures {
     puts $report $line
 }
 
-# macro columns
-# Left edges in the architecture's trial core of 275 um, scaled to the real width.
-# The first and last columns stay on the core's west and east edges. Each stack
-# hangs from the north edge, top first, and stacked macros abut.
-set trial_width 275.0
-proc trial_x {value} {
-    expr {$::core_lx + round($value * $::core_width / $::trial_width)}
+# plan, west to east
+# Columns hang from the north edge, top first, and stacked macros abut. MY puts
+# a macro's pins on its east edge, R0 on its west edge, and the pins of every
+# column face a zone. The middle and east banks stand back to back on their
+# pinless edges. Each zone lists the registers that belong in it by name, and
+# takes the weight ports of the banks whose pins face it as well. The link
+# stages take the rows under the front-end and score-line columns.
+set plan {
+    {column front_macros  MY {u_grad_row0 u_grad_row1 u_label_row}}
+    {zone   front_end     {u_stream_in. u_gradient. u_pairs. u_reset.}}
+    {column west_banks    MY {u_weight0 u_weight1 u_weight2}}
+    {zone   field_a       {u_config. u_lane_sum.west_sum}}
+    {column middle_banks  R0 {u_weight3 u_weight4 u_weight5}}
+    {column east_banks    MY {u_weight6 u_weight7}}
+    {zone   field_b       {u_lane_sum. u_accumulate.}}
+    {column partials      R0 {u_partial0 u_partial1}}
+    {zone   window        {u_window. u_stream_out.}}
+    {column score_line    R0 {u_score_line}}
 }
-set columns {
-    0.0   MY {u_grad_row0 u_grad_row1 u_label_row}
-    36.7  MY {u_weight0 u_weight1 u_weight2}
-    120.0 R0 {u_weight3 u_weight4 u_weight5}
-    183.2 R0 {u_partial0 u_partial1}
-    241.8 R0 {u_score_line}
-}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -118,35 +123,290 @@ proc find_macro {name} {
 # on each instance and the rows are cut to it.
 set halo_x 2160
 set halo_y 1080
-set placed 0
-set column_bottoms {}
-foreach {left orient names} $columns {
-    set width 0
-    foreach name $names {
-        set width [expr {max($width, [[[find_macro $name] getMaster] getWidth])}]
+
+# columns and the zone that each faces
+set kinds {}
+set faces [dict create]
+set index 0
+foreach entry $plan {
+    lappend kinds [lindex $entry 0]
+}
+foreach entry $plan {
+    lassign $entry kind name orient names
+    if {$kind eq "column"} {
+        set width 0
+        foreach macro $names {
+            set width [expr {max($width, [[[find_macro $macro] getMaster] getWidth])}]
+        }
+        dict set column_width $name $width
+        dict set column_macros $name $names
+        set step [expr {$orient eq "MY" ? 1 : -1}]
+        set other [expr {$index + $step}]
+        while {[lindex $kinds $other] eq "column"} {
+            incr other $step
+        }
+        if {[lindex $kinds $other] ne "zone"} {
+            error "pins of column $name face no zone"
+        }
+        dict set faces $name [lindex [lindex $plan $other] 1]
     }
-    if {$left == 0.0} {
-        set x $core_lx
-    } elseif {$left + double($width) / $dbu >= $trial_width - 0.5} {
-        set x [expr {$core_ux - $width}]
+    incr index
+}
+
+# cell area of each zone
+# Registers are matched to the longest unit prefix, weight ports through the
+# address pins of their banks. Logic goes with the registers that it feeds, and
+# what feeds only macros or ports goes with the register that drives it.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} [$master getName]]}
+}
+proc port_prefix {bank} {
+    set driver [[[$bank findITerm {addr_in[0]}] getNet] getFirstOutput]
+    while {[regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] getFirstInput] getNet] getFirstOutput]
+    }
+    return "[join [lrange [split [[$driver getInst] getName] .] 0 end-1] .]."
+}
+set prefixes {}
+foreach entry $plan {
+    lassign $entry kind name units
+    if {$kind eq "zone"} {
+        foreach unit $units {
+            lappend prefixes $unit $name
+        }
+    }
+}
+dict for {column zone} $faces {
+    foreach macro [dict get $column_macros $column] {
+        if {[string match u_weight* $macro]} {
+            lappend prefixes [port_prefix [find_macro $macro]] $zone
+        }
+    }
+}
+lappend prefixes u_link. beneath
+set zone_of [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set best ""
+    foreach {prefix zone} $prefixes {
+        if {[string first $prefix $name] == 0 && [string length $prefix] > [string length $best]} {
+            set best $prefix
+            dict set zone_of $inst $zone
+        }
+    }
+    if {$best ne ""} {
+        lappend pending $inst
+    } elseif {[sequential $inst] && ![[$inst getMaster] isBlock]} {
+        error "register [$inst getName] belongs to no zone"
+    }
+}
+while {[llength $pending]} {
+    set next {}
+    foreach inst $pending {
+        set zone [dict get $zone_of $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                set source [$driver getInst]
+                if {![$driver isOutputSignal] || [dict exists $zone_of $source] || [sequential $source]} continue
+                dict set zone_of $source $zone
+                lappend next $source
+            }
+        }
+    }
+    set pending $next
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $zone_of $inst] || [[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [dict exists $zone_of [$driver getInst]]} {
+                dict set zone_of $inst [dict get $zone_of [$driver getInst]]
+                set changed 1
+                break
+            }
+        }
+    }
+}
+set zone_area [dict create]
+set loose_area 0
+set beneath_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {![dict exists $zone_of $inst]} {
+        incr loose_area $area
+    } elseif {[dict get $zone_of $inst] eq "beneath"} {
+        incr beneath_area $area
     } else {
-        set x [trial_x $left]
+        dict incr zone_area [dict get $zone_of $inst] $area
     }
-    set x [expr {$core_lx + (($x - $core_lx) / $site_width) * $site_width}]
+}
+
+# zone widths
+# A zone is never narrower than what stands in front of its neighbours: a band of
+# 15 um at each bank pin edge that faces it, where the capture and pair
+# registers are held, 14 um of rows at the pin edge of any other macro, and the
+# keep-out of a pinless edge. Nor is it narrower than its cells need at half
+# density. The width left over is shared in proportion to the signal pins that
+# face each zone, since their escapes and the logic behind them crowd a zone
+# first.
+set band [expr {15 * $dbu}]
+set pin_rows [expr {14 * $dbu}]
+set most_density 0.5
+set free_width $core_width
+dict for {column width} $column_width {
+    set free_width [expr {$free_width - $width}]
+}
+# one site a zone is held back for snapping the columns to the site grid
+set free_width [expr {$free_width - [llength [lsearch -all -index 0 $plan zone]] * $site_width}]
+set zones {}
+set index 0
+foreach entry $plan {
+    lassign $entry kind name
+    if {$kind eq "zone"} {
+        lappend zones $name
+        set floor 0
+        set pins 0
+        foreach neighbour [list [lindex $plan $index-1 1] [lindex $plan $index+1 1]] {
+            if {[dict get $faces $neighbour] ne $name} {
+                incr floor $halo_x
+                continue
+            }
+            set banks [string match u_weight* [lindex [dict get $column_macros $neighbour] 0]]
+            incr floor [expr {$banks ? $band : $pin_rows}]
+            foreach macro [dict get $column_macros $neighbour] {
+                foreach mterm [[[find_macro $macro] getMaster] getMTerms] {
+                    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+                        incr pins
+                    }
+                }
+            }
+        }
+        set need [expr {round([dict get $zone_area $name] / $most_density / $core_height) + 2 * $halo_x}]
+        dict set zone_floor $name [expr {max($floor, $need)}]
+        dict set zone_pins $name $pins
+    }
+    incr index
+}
+set open $zones
+set left_width $free_width
+while {1} {
+    set pins 0
+    foreach zone $open {
+        incr pins [dict get $zone_pins $zone]
+    }
+    set clamped {}
+    foreach zone $open {
+        dict set zone_width $zone [expr {double($left_width) * [dict get $zone_pins $zone] / $pins}]
+        if {[dict get $zone_width $zone] < [dict get $zone_floor $zone]} {
+            lappend clamped $zone
+        }
+    }
+    if {![llength $clamped]} break
+    foreach zone $clamped {
+        dict set zone_width $zone [dict get $zone_floor $zone]
+        set left_width [expr {$left_width - [dict get $zone_floor $zone]}]
+        set open [lsearch -all -inline -not -exact $open $zone]
+    }
+    if {![llength $open] || $left_width < 0} {
+        error "the core is [um $core_width] um wide, too narrow for the columns and the zones between them"
+    }
+}
+
+# column positions
+# Columns stand on the site grid, rounded east so that no zone loses width,
+# and the last one flush with the east core edge. A column that follows another
+# without a zone between them abuts it.
+set x $core_lx
+set previous ""
+foreach entry $plan {
+    lassign $entry kind name
+    if {$kind eq "zone"} {
+        set x [expr {$x + int(ceil([dict get $zone_width $name]))}]
+        set previous zone
+        continue
+    }
+    set width [dict get $column_width $name]
+    if {$name eq [lindex $plan end 1]} {
+        set x [expr {$core_lx + (($core_ux - $width - $core_lx) / $site_width) * $site_width}]
+    } elseif {$previous ne "column"} {
+        set x [expr {$core_lx + int(ceil(double($x - $core_lx) / $site_width)) * $site_width}]
+    }
+    dict set column_x $name $x
+    set x [expr {$x + $width}]
+    set previous column
+}
+foreach zone $zones {
+    set index [lsearch -index 1 $plan $zone]
+    set west [lindex $plan $index-1 1]
+    set east [lindex $plan $index+1 1]
+    dict set zone_range $zone [list [expr {[dict get $column_x $west] + [dict get $column_width $west]}] [dict get $column_x $east]]
+}
+foreach zone $zones {
+    lassign [dict get $zone_range $zone] low high
+    if {$high - $low < [dict get $zone_floor $zone]} {
+        error "zone $zone is [um [expr {$high - $low}]] um wide, less than its floor of [um [dict get $zone_floor $zone]] um"
+    }
+}
+
+puts $report ""
+foreach line [concat \
+    [list [format "%-10s %10s %6s %9s %9s %20s %8s" zone "cells um2" pins "floor um" "width um" "x um" density]] \
+    [lmap zone $zones {
+        lassign [dict get $zone_range $zone] low high
+        format "%-10s %10s %6d %9s %9s %9s .. %8s %7.1f%%" $zone [um2 [dict get $zone_area $zone]] \
+            [dict get $zone_pins $zone] [um [dict get $zone_floor $zone]] [um [expr {$high - $low}]] [um $low] [um $high] \
+            [expr {100.0 * [dict get $zone_area $zone] / (double($high - $low - 2 * $halo_x) * $core_height)}]
+    }] \
+    [list "cells under the columns (link) [um2 $beneath_area] um2, in no zone [um2 $loose_area] um2"]] {
+    puts $line
+    puts $report $line
+}
+
+# macros
+# No column may stack more than 168 um of macros or keep less than 15 um of rows
+# below it in the real core.
+set most_stack [expr {168 * $dbu}]
+set least_below [expr {15 * $dbu}]
+puts $report ""
+set placed 0
+foreach entry $plan {
+    lassign $entry kind name orient names
+    if {$kind ne "column"} continue
+    set x [dict get $column_x $name]
     set top $core_uy
-    foreach name $names {
-        set inst [find_macro $name]
+    foreach macro $names {
+        set inst [find_macro $macro]
         set y [expr {$top - [[$inst getMaster] getHeight]}]
         place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
-        set line [format "%-16s %-18s %s x %8s y %8s" $name [[$inst getMaster] getName] $orient [um $x] [um $y]]
+        set line [format "%-16s %-18s %s x %8s y %8s" $macro [[$inst getMaster] getName] $orient [um $x] [um $y]]
         puts $line
         puts $report $line
         set top $y
         incr placed
     }
-    lappend column_bottoms $left $top
+    dict set column_bottom $name $top
+    set line [format "column %-14s stack %7s um, %6s um of rows below in a core of %s um" $name \
+        [um [expr {$core_uy - $top}]] [um [expr {$top - $core_ly}]] [um $core_height]]
+    puts $line
+    puts $report $line
+    if {$core_uy - $top > $most_stack || $top - $core_ly < $least_below} {
+        error "column $name breaks the limit of [um $most_stack] um of macros and [um $least_below] um of rows below"
+    }
 }
 if {$placed != [llength $macros]} {
     error "placed $placed of [llength $macros] macros"
@@ -209,21 +469,25 @@ proc place_edge {edge names from to layers} {
 }
 
 # north: pixel stream over the front-end zone, configuration and clocks over
-# field A, detections over the window zone
+# field A, detections over the window zone, each 1 um clear of the columns
+proc over {zone} {
+    lassign [dict get $::zone_range $zone] low high
+    list [expr {$low + 1000}] [expr {$high - 1000}]
+}
 set north_layers {M5 M7}
 place_edge north [ports pix_tvalid pix_tready pix_tlast pix_tuser* pix_tkeep* pix_tdata*] \
-    [trial_x 17.7] [trial_x 35.7] $north_layers
+    {*}[over front_end] $north_layers
 place_edge north [concat \
     [ports cfg_aw* cfg_w* cfg_b*] \
     [ports rst_n clk lite_clk lite_rst_n] \
     [ports cfg_ar* cfg_r*]] \
-    [trial_x 71.0] [trial_x 119.0] $north_layers
+    {*}[over field_a] $north_layers
 place_edge north [ports det_tvalid det_tready det_tlast det_tdata*] \
-    [trial_x 217.5] [trial_x 240.8] $north_layers
+    {*}[over window] $north_layers
 
 # west and east: the link, below the front-end column
 # Output bit i sits level with input bit i, so the 576 wires run straight across.
-set link_top [expr {[dict get $column_bottoms 0.0] - $halo_y - 1000}]
+set link_top [expr {[dict get $column_bottom front_macros] - $halo_y - 1000}]
 set link_bottom [expr {$core_ly + 1000}]
 set link_layers {M4 M6}
 set data_low [ports link_in_data*]

@@ -44,35 +44,67 @@ proc macro {name} {
 
 # bank ports
 # The weight ports (pair registers, enable mask, capture register) of each bank
-# column stay in a band 15 um deep in front of the column's pin edge. Each port
-# is found through its bank's address pins and the inverters behind them. The
-# band spans the whole column, so the three captures of one lane can meet the
-# adder that sums them.
+# column stay in a band 15 um deep in front of the column's pin edge. Columns
+# are the weight banks grouped by their west edge. Each port is found through
+# its bank's address pins and the inverters behind them, and the mask gates as
+# the loads of its read data, which synthesis leaves without a name. The band
+# spans the whole column, so the captures of one lane can meet the adder that
+# sums them.
 set band_depth [expr {15 * $dbu}]
-foreach {side banks} {west {0 1 2} east {3 4 5}} {
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_weight[0-9]+[./]} [$inst getName]]} {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+    }
+}
+set bands {}
+set stacks {}
+foreach left [lsort -integer [dict keys $columns]] {
+    set banks [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} [dict get $columns $left]]
     set members {}
-    set boxes {}
-    foreach bank $banks {
-        set inst [macro u_weight$bank]
+    foreach inst $banks {
         set driver [[[$inst findITerm {addr_in[0]}] getNet] getFirstOutput]
         while {[regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
             set driver [[[[$driver getInst] getFirstInput] getNet] getFirstOutput]
         }
         set prefix "[join [lrange [split [[$driver getInst] getName] .] 0 end-1] .]."
         lappend members {*}[cells_under $prefix]
-        lappend boxes [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend members [$load getInst]
+                }
+            }
+        }
     }
-    set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    if {[$inst getOrient] eq "MY"} {
-        set edge [[lindex $boxes 0] xMax]
+    set members [lsort -unique $members]
+    set low [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+    set first [lindex $banks 0]
+    if {[$first getOrient] eq "MY"} {
+        set edge [[$first getBBox] xMax]
         set band [list $edge $low [expr {$edge + $band_depth}] $high]
     } else {
-        set edge [[lindex $boxes 0] xMin]
+        set edge [[$first getBBox] xMin]
         set band [list [expr {$edge - $band_depth}] $low $edge $high]
     }
-    region ${side}_bank_ports $band $members
+    lappend bands $band
+    lappend stacks $banks
+    set numbers [lmap inst $banks {regsub {^u_weight([0-9]+).*} [$inst getName] {\1}}]
+    region bank_ports_[join $numbers _] $band $members
 }
+
+# west pre-sum
+# The registers that add the banks of field A stay in the strip between its two
+# bands, so only their sums cross the banks east of it, not the captures. They
+# are held level with the bottom bank, because the lane sums that they feed
+# settle in the rows under the east banks: held higher, the 352 sums run down
+# field A to that height and crowd its vertical tracks.
+set bottom [[lindex $stacks 0 end] getBBox]
+set west_edge [lindex $bands 0 2]
+set east_edge [lindex $bands 1 0]
+region west_sum [list $west_edge [$bottom yMin] $east_edge [$bottom yMax]] [cells_under u_lane_sum.west_sum]
 
 # link stage 1
 # Stage 1 stays in the rows under the front-end column, next to its pins. Stage 2
@@ -81,7 +113,7 @@ foreach {side banks} {west {0 1 2} east {3 4 5}} {
 # unheld three quarters of them settle there anyway.
 set core [$block getCoreArea]
 set lowest_front [[macro u_label_row] getBBox]
-set west_bank [[macro u_weight2] getBBox]
+set west_bank [[macro u_weight0] getBBox]
 set keep_out [[[macro u_label_row] getHalo] yMin]
 region link_stage_1 [list [$core xMin] [$core yMin] [$west_bank xMin] [expr {[$lowest_front yMin] - $keep_out}]] \
     [concat [cells_under u_link.first_] [cells_under u_link.rst_n_copy]]

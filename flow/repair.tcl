@@ -15,9 +15,24 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout -separation 0.5
 
+# setup repair
+# The weight fields leave long adder inputs and wide fanouts behind their
+# capture registers, so the worst paths are resized and buffered before the
+# cells are legalized.
+estimate_parasitics -placement
+repair_timing -setup
+
 # legalize
 detailed_placement
 improve_placement -random_seed $seed
+
+# setup on legal positions
+# Legalizing moves cells out of the crowded fields, which cost the longest
+# adder inputs up to 100 ps, so setup is mended once more and the few cells
+# that change are legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
 
 # supplies of the cells added since the grid

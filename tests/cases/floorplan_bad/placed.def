@@ -3,21 +3,24 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pdet ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 104320 104320 ) ;
+DIEAREA ( 0 0 ) ( 104320 204320 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 60210 FS DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 101790 N DO 1852 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 2160 201790 FS DO 1852 BY 1 STEP 54 0 ;
 TRACKS Y 12 DO 2173 STEP 48 LAYER M4 ;
-COMPONENTS 5 ;
+COMPONENTS 7 ;
     - u_weight0.u_ram fakeram7_64x256 + FIXED ( 10000 50000 ) N ;
     - u_score_line.u_ram fakeram7_256x256 + FIXED ( 60000 16000 ) FN + HALO 1000 1000 1000 1000 ;
+    - u_partial0.u_ram fakeram7_256x256 + FIXED ( 50000 118060 ) N + HALO 2160 1080 2160 1080 ;
+    - u_partial1.u_ram fakeram7_256x256 + FIXED ( 50000 20000 ) N + HALO 2160 1080 2160 1080 ;
     - first SDFHx1_ASAP7_75t_L + PLACED ( 20000 2160 ) N ;
     - second SDFHx1_ASAP7_75t_L + PLACED ( 22000 2160 ) N ;
     - third SDFHx1_ASAP7_75t_L + PLACED ( 24000 2160 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
-      + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 52000 104278 ) N ;
+      + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 52000 204278 ) N ;
     - link_clk + NET link_clk + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 10044 ) N ;
     - link_in_data[0] + NET link_in_data[0] + DIRECTION INPUT + USE SIGNAL

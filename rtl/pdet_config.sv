@@ -282,9 +282,9 @@ module pdet_config #(
   assign cfg_rresp = rresp;
   assign cfg_rdata = rdata;
 
-  // control registers, cleared for the whole core hold
+  // control registers, cleared while the ready outputs are held low
   always_ff @(posedge lite_clk) begin
-    if (core_hold) begin
+    if (hold_seen) begin
       run <= 1'b0;
       mag_threshold <= MAG_THRESHOLD_RESET;
     end else if (write_ok && write_place.register_space) begin

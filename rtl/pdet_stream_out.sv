@@ -76,7 +76,19 @@ module pdet_stream_out (
   end
 
   // output register
-  logic head_clk;
+  logic             head_clk;
+  logic [WIDTH-1:0] oldest;
+
+  // a plain read of entry[read_pointer] could index past the last entry, which simulation and
+  // synthesis take differently, so the pointer selects among the entries that exist
+  always_comb begin
+    oldest = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer == 4'(index)) begin
+        oldest = entry[index];
+      end
+    end
+  end
 
   pdet_clock_gate u_head_gate (
     .clk         (clk),
@@ -87,7 +99,7 @@ module pdet_stream_out (
 
   always_ff @(posedge head_clk) begin
     if (refill) begin
-      head <= entry[read_pointer];
+      head <= oldest;
     end else if (bypass) begin
       head <= det_data[WIDTH-1:0];
     end

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Findings R1 to R8 come from that review, and R9 and R10 are faults that
+the project found in its own RTL and synthesis. Each was fixed in the plan or
+the design, and the specification carries the fix. Bench runs are named by
+their ``test`` setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The row-stall figure counted cycles in which an offered beat waited.
+       With a source that offers a beat every cycle, a perfect design scored
+       240 x 72 x 7 = 120,960 against a limit of 0.
+     - serious
+     - Both throughput figures are measured from accept times at the ports.
+       A row stalls by the cycles its accept span exceeds 8 per beat after
+       the first.
+     - ``test=workload`` (``pixel_rate_pct``, ``row_stall_cycles``)
+   * - R2
+     - The 16-bit running cell sum saturated. A cell whose first six rows
+       add 36,576 was stored as 32,767, and two rows of -6,144 then gave
+       20,479 against the exact 24,288, so a window near its threshold was
+       missed.
+     - serious
+     - Half-cell sums of rows 0 to 3 and 4 to 7 go to the window stage, each
+       bounded by 32,768 and exact at 16 bits. Score and threshold are 22
+       bits.
+     - ``test=extreme``, and the model's bound assertions
+   * - R3
+     - On the 1920 x 72 level, windows (235, 1) and (236, 1) complete after
+       the next level's first beat is taken and were judged with the next
+       level's threshold and index.
+     - serious
+     - The level index travels with pixels and sums, and the window stage
+       reads a level's threshold when that level's first sums arrive.
+     - ``test=workload``, ``test=backtoback``
+   * - R4
+     - Clearing RUN mid-row or during a flush row handed the bank ports to
+       the load sequencer while pair reads were in flight, so windows were
+       scored from missing reads and a commit could land in a bank still
+       being read.
+     - serious
+     - Clearing RUN takes effect at the next drained level boundary, shown
+       by the read-only IDLE bit. Bank ownership, ``pix_tready`` and SLVERR
+       follow IDLE.
+     - ``test=runstop``
+   * - R5
+     - ``link_rst_n`` through a two-flop synchronizer cleared stage 1's
+       sideband for up to two edges after release, so the first beats after
+       reset were lost, and beats still passed for two cycles after
+       assertion.
+     - serious
+     - ``link_rst_n`` is synchronous to ``link_clk``, timed as an input, and
+       applied directly to stage 1 and through a one-flop copy to stage 2.
+     - ``test=link``
+   * - R6
+     - The core reset, synchronized on ``clk``, reached the ``lite_clk``
+       ready outputs up to one core cycle late, so a write could be accepted
+       with OKAY into registers already in reset, and an accepted commit
+       waiting on the sequencer was never answered.
+     - moderate
+     - The AXI4-Lite ready outputs are held low from one ``lite_clk`` cycle
+       before the core reset until one cycle after it, and accepted
+       transactions are answered SLVERR.
+     - ``test=core_reset`` (``rst_n`` on each ``clk`` phase during a write
+       and a commit)
+   * - R7
+     - A column of one gradient-row macro and three banks was 182.4 um in a
+       182.5 um core, so it failed with any cell area below the estimate,
+       and seven or eight offsets needed 229 um.
+     - serious
+     - The front-end macros have their own column on the west edge, and no
+       column stacks more than 168 um. With eight offsets the banks stand in
+       three columns (``u_weight0`` to ``2``, ``u_weight3`` to ``5``, and
+       ``u_weight6`` and ``7`` back to back with the middle column), and the
+       partial-score column of 168 um is the tallest. The outline is derived
+       from the measured cell area, and the column heights are checked
+       against the core height that results.
+     - floorplan check in CI (no column over 168 um, 15 um of rows below
+       every column in the measured core)
+   * - R8
+     - The 6 um link strips beside the macro columns left rows of about
+       4 um with no tap, so link flops lay 38 um from a tap against the
+       30 um rule, and the tap check failed on some 830 rows.
+     - serious
+     - The link stages sit in the long rows under the front-end macros and
+       under the score line, with their pins on the south parts of the west
+       and east edges.
+     - early sign-off on the placed design
+   * - R9
+     - ``core_hold`` is a ``clk`` register and can change at the ``clk``
+       edge between two ``lite_clk`` edges. Gated straight into the
+       AXI4-Lite ready outputs, it left 2,000 - 900 - 1,000 - 60 = 40 ps
+       from that edge to the ports against their 900 ps output delay, less
+       than a flop's clock to output.
+     - serious
+     - The ready outputs take the hold through a ``lite_clk`` register, and
+       the core reset follows the synchronizer through four ``clk`` flops,
+       so the readies still fall at least one ``lite_clk`` cycle before the
+       core reset. A transaction taken at the
+       edge where the hold is already up is answered SLVERR.
+     - ``test=core_reset``, placed timing report
+   * - R10
+     - The first synthesis at six offsets gave 24,976 cells against the
+       estimate of about 48,000 after scan insertion, so the block fell far
+       short of its planned size.
+     - moderate
+     - ``OFFSETS`` is set to 8, the value within 4 to 8 nearest the
+       estimate, with fourteen SRAMs and the floorplan redrawn for eight
+       banks (R7). At about 27,500 cells the block stays below the
+       estimate, and no logic is added to close the gap.
+     - synthesis report, floorplan check in CI
+
+The point not taken was that setting the offset count after the first
+synthesis adds logic to reach a size, because the requirements name the
+offset count as the parameter that may move between four and eight, each
+offset adds a feature with its own weight bank, and a floorplan redrawn for
+the new count goes with it (R7).

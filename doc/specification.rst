@@ -1,0 +1,941 @@
+pdet specification
+==================
+
+The design
+----------
+
+``pdet`` is the co-occurrence gradient-histogram pedestrian detector of the
+driver-assist vision SoC. Pyramid levels of 8-bit luma, built by the SoC's
+scaler, arrive from the vision DMA at one pixel per core cycle. Every pixel
+is labelled with one of eight gradient orientations or none, and each label
+is paired with the labels of eight neighbours. Each pair reads an 8-bit
+classifier weight for all 32 positions that the pixel's cell can take in a
+window of 4 x 8 cells. Cell sums are kept per cell column, window sums per
+window column, and a window whose score reaches the level's threshold leaves
+as a detection. A 576-bit fabric link crosses the block from west to east on
+its own clock and touches nothing else.
+
+The block is one flat level on ASAP7 at 1.0 GHz with fourteen SRAM macros and
+about 27,500 cells. What is seen at its ports and registers is given
+in *pdet interface*. The reference model ``model/pdet_model.py`` implements
+the algorithm below bit for bit, and ``model/gen_cases.py`` writes the bench
+cases in ``tests/cases`` from it.
+
+The detector follows the gradient-histogram scheme with a sliding-window
+linear classifier over a scale pyramid (Advani, *Large-Scale Object
+Recognition for Embedded Wearable Platforms*, section 3.1). Centred
+differences are taken in a streaming window buffer (section 3.2.1.1.2), cells
+are 8 x 8 pixels and windows step by one cell (section 3.2.2.3.1), and the
+levels of the pyramid pass one after another through the same pipeline
+(section 3.3).
+
+Offset count
+~~~~~~~~~~~~
+
+The number of pair offsets, ``OFFSETS`` in ``rtl/pdet_pkg.sv``, sets the
+size of the block. Each offset has its own weight bank, bank port and share of
+the lane pre-sums. It may lie between 4 and 8, and it is the value in that
+range whose cell count after scan insertion comes nearest to the estimate of
+48,000 cells. Scan insertion replaces flops one for one and adds only the
+lockup latches, the chain ends and the ``scan_en`` buffers, so the count of
+the synthesized netlist stands for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OFFSETS``
+     - SRAM macros
+     - cells
+     - source
+   * - 6
+     - 12
+     - 24,976
+     - first synthesis
+   * - 8
+     - 14
+     - about 27,500
+     - synthesis of the RTL as built
+
+Each offset adds about 1,250 cells, so every value in the range stays below
+the estimate and eight comes nearest. ``OFFSETS`` is therefore 8, and the
+block has fourteen macros. The remaining gap is left as it is, since the
+requirements allow no logic that serves only to reach a size.
+
+Algorithm
+---------
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bound
+   * - pixel
+     - 8-bit unsigned
+     -
+   * - dx, dy
+     - 9-bit signed, x to the east, y to the south
+     - 255
+   * - label
+     - 4 bits, 0 to 7 for bins of 45 degrees centred on 45k degrees, 8 for
+       none
+     -
+   * - weight
+     - 8-bit two's complement
+     - -128 to 127
+   * - west pre-sum (banks 0 to 5)
+     - 11-bit signed
+     - 6 x 128 = 768
+   * - east pre-sum (banks 6 and 7)
+     - 11-bit signed
+     - 2 x 128 = 256
+   * - lane sum
+     - 11-bit signed, exact
+     - 8 x 128 = 1,024
+   * - segment sum (8 pixels of one row)
+     - 14-bit signed, exact
+     - 8 x 1,024 = 8,192
+   * - half-cell sum (4 rows of a cell)
+     - 16-bit signed, exact
+     - 4 x 8,192 = 32,768
+   * - window-row contribution R_j (4 cells)
+     - 18-bit signed, exact
+     - 4 x 32,768 = 131,072
+   * - window score
+     - 22-bit signed, exact
+     - 32 x 2 x 32,768 = 2^21
+   * - threshold
+     - 22-bit signed per level
+     -
+
+Each sum reaches its bound only with weights of -128, and the bound then
+lies exactly at the negative end of its format (-2^10, -2^13, -2^15, -2^17
+and -2^21). The positive ends are never reached, because the largest weight
+is 127. Nothing saturates and no sum wraps. The bench case ``extreme`` drives
+half-cell sums to exactly -32,768 and a window score to exactly -2^21.
+
+Labels
+~~~~~~
+
+Pixels are I(x, y) with x from 0 to W - 1 and y from 0 to H - 1. Neighbours
+outside the level are replaced by the edge pixel, with
+``xm = max(x-1, 0)``, ``xp = min(x+1, W-1)``, ``ym = max(y-1, 0)`` and
+``yp = min(y+1, H-1)``.
+
+- ``dx = I(xp, y) - I(xm, y)`` and ``dy = I(x, yp) - I(x, ym)``, with
+  ``ax = |dx|`` and ``ay = |dy|``
+- label 8 when ``ax + ay < MAG_THRESHOLD`` or ``ax + ay = 0``
+- otherwise, when ``256 ay <= 106 ax``, label 0 if ``dx > 0`` and 4 if not
+- otherwise, when ``256 ax <= 106 ay``, label 2 if ``dy > 0`` and 6 if not
+- otherwise label 1, 3, 5 or 7 for (dx > 0, dy > 0), (dx < 0, dy > 0),
+  (dx < 0, dy < 0) and (dx > 0, dy < 0)
+
+The ratio 106/256 = 0.4141 stands in for tan 22.5 degrees = 0.4142. Because
+``ax + ay`` never exceeds 510, a MAG_THRESHOLD above 510 leaves every pixel
+unlabelled.
+
+Pairs and offsets
+~~~~~~~~~~~~~~~~~
+
+Bank k serves offset k, for k from 0 to 7.
+
+=====  ====  ====
+k      dx    dy
+=====  ====  ====
+0      -1    0
+1      0     -1
+2      -1    -1
+3      +1    -1
+4      -2    0
+5      +2    -1
+6      -2    -1
+7      -3    0
+=====  ====  ====
+
+For pixel (x, y) and offset k, ``a = label(x, y)`` and the partner is
+``b = label(clamp(x + dx_k, 0, W-1), y + dy_k)``. A pair with dy = -1 in a
+level's first row is skipped. A pair is enabled when it is not skipped and
+``a < 8`` and ``b < 8``, and it then reads word ``8a + b`` of bank k, whose
+byte p is the weight of lane p.
+
+In the ECO revision a partner column outside 0 to W - 1 skips the pair
+instead of clamping. The base revision pairs these with the edge pixel, as
+the launch customer's trained weights expect. With eight offsets the rule
+touches three columns in the west and two in the east, because offset 7
+reaches three columns back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - offsets whose partner lies outside the level
+   * - 0
+     - 0, 2, 4, 6, 7
+   * - 1
+     - 4, 6, 7
+   * - 2
+     - 7
+   * - W - 2
+     - 5
+   * - W - 1
+     - 3, 5
+
+Cells and windows
+~~~~~~~~~~~~~~~~~
+
+Lanes are the 32 window positions ``p = i + 4j``, with i the cell's column in
+the window (0 to 3) and j its row (0 to 7). The lane sum L(x, y)[p] is the sum
+of the weights of lane p over the enabled pairs of pixel (x, y).
+
+Cell (cx, cy) holds columns 8cx to 8cx + 7 of rows 8cy to 8cy + 7. Only
+complete cells count, with ``cx < floor(W/8)`` and ``cy < floor(H/8)``. The
+half-cell sum H0(cx, cy)[p] adds L over rows 8cy to 8cy + 3 of the cell and
+H1(cx, cy)[p] over rows 8cy + 4 to 8cy + 7.
+
+A level has ``floor(W/8) - 3`` window columns and ``floor(H/8) - 7`` window
+rows. The score of window (w, v) is the sum over i = 0 to 3 and j = 0 to 7 of
+``H0(w+i, v+j)[i+4j] + H1(w+i, v+j)[i+4j]``, and the window is a detection
+when the score is greater than or equal to the level's threshold.
+
+Window scan
+~~~~~~~~~~~
+
+The scan reuses every cell for all 32 windows that hold it, as in Advani,
+*Large-Scale Object Recognition for Embedded Wearable Platforms*, section
+3.2.2.3.2, where a cell's features serve every region of interest that
+contains it and a buffer indexed by cell column holds the running dot
+products. Here each pixel adds its pair weights into all 32 lanes at once.
+The 8 pixels of a cell row segment are summed per lane, and at each segment
+end the running half-cell sum of cell column cx is read from a
+partial-score macro, added and written back. Rows 0 and 4 of a cell row
+start from zero, and rows 3 and 7 yield final half-cell sums H0 and H1.
+Splitting the cell into halves keeps every stored sum within 16 bits.
+
+The window stage takes the half-cell sums 64 bits a cycle over 8 cycles. In
+pixel rows 3 and 7 of cell row cy it adds ``R_j(w)``, the sum over i of
+``H(w+i)[i+4j]``, into slot ``(cy - j) mod 8`` of score-line word w for every
+j. On the row-3 pass slot ``cy mod 8`` (j = 0) is written instead of added,
+and on the row-7 pass j = 7 completes window (w, cy - 7) when cy >= 7. Score
+slots are stored as 22 bits sign-extended to 32. The level index travels with
+the pixels and the sums, and the level's threshold is read from the score line
+when its first sums arrive, so a level's last windows are judged by their own
+threshold while the next level streams.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - stage
+     - module
+     - work
+   * - input
+     - ``pdet_stream_in``
+     - two-beat buffer on ``pix_*``, one pixel a cycle out, row and level
+       framing, flush row, RUN and IDLE
+   * - gradient
+     - ``pdet_gradient``
+     - rows y - 1 and y - 2 in the two gradient-row macros, 8 pixels a word,
+       label of pixel (x, y - 1) while row y streams
+   * - pairs
+     - ``pdet_pairs``
+     - current label row in shift registers, previous row from the
+       label-row macro, pair index and enable per offset, edge flags
+   * - P
+     - ``pdet_weight_port``
+     - pair register at the bank's pins, load sequencer mux ahead of it
+   * - R
+     - ``pdet_weight_port``
+     - bank access, one AND gate of enable mask, capture register at the pin
+       edge
+   * - A1
+     - ``pdet_lane_sum``
+     - west pre-sum of banks 0 to 5 and east pre-sum of banks 6 and 7 per
+       lane, 11 bits each
+   * - A2
+     - ``pdet_lane_sum``
+     - 11-bit lane sum, west plus east
+   * - A3
+     - ``pdet_accumulate``
+     - 14-bit segment sum per lane over 8 pixels
+   * - PS
+     - ``pdet_accumulate``
+     - partial-score read, add and write back at each segment end
+   * - window
+     - ``pdet_window``
+     - 8 beats of half-cell sums, window-column sums, score-line
+       read-modify-write, threshold compare
+   * - output
+     - ``pdet_stream_out``
+     - 15 stored entries and the output register, 16 detections in all
+   * - config
+     - ``pdet_config``
+     - AXI4-Lite slave, registers, staging register, load sequencer
+   * - link
+     - ``pdet_link``
+     - two registered stages of 576 bits on ``link_clk``
+
+Lane-sum grouping
+~~~~~~~~~~~~~~~~~
+
+The captures of banks 0 to 5 face field A, the logic between the west and
+middle bank columns, and are added there per lane into the west pre-sum. The
+captures of banks 6 and 7 face field B, east of the east banks, and are added
+there into the east pre-sum. Both are registered at 11 bits, and the lane sum
+adds them in field B, so that only the 352 wires of the west pre-sum cross the
+middle and east bank columns. Eleven bits hold the lane sum exactly for eight
+offsets, since its only value of magnitude 1,024 is -1,024.
+
+Latency
+~~~~~~~
+
+The latencies below were measured in simulation of the RTL with no bubble in
+the pixel slots and an empty detection FIFO. In the front end a beat accepted
+in cycle a leaves ``pdet_stream_in`` as pixel slots a + 2 + j for its bytes
+j, and the slot of pixel (x, y) yields the pairs of pixel (x, y - 1) at the
+outputs of ``pdet_pairs`` 9 cycles later. A bubble after column x delays
+these pairs by its length, because the label of column x - 1 is computed when
+column x arrives. A row's last column is labelled one cycle after it
+arrives, in the cycle that the next row's column 0 would take.
+
+The back end is timed from cycle m, in which ``pdet_pairs`` shows a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - event
+     - cycle
+   * - pair registers at the bank pins hold the slot
+     - m + 1
+   * - bank access, 218 ps after the edge that ends m + 1
+     - m + 2
+   * - capture register holds the masked word
+     - m + 3
+   * - west and east pre-sums registered
+     - m + 4
+   * - lane sum valid
+     - m + 5
+   * - partial-score write of the segment (last slot of a segment)
+     - m + 7
+   * - half-cell sum beats j = 0 to 7 (rows 3 and 7, last slot of a segment)
+     - m + 8 to m + 15
+   * - score-line read of the window column (beat 5)
+     - m + 14
+   * - score-line write
+     - edge that ends m + 17
+   * - detection leaves the window stage
+     - m + 18
+   * - ``det_tvalid``
+     - m + 19
+
+A window whose bottom-right pixel is (x, y) is labelled while row y + 1
+streams, and x is byte 7 of its beat. Its detection therefore reaches
+``det_tvalid`` 2 + 7 + 9 + 19 = 37 cycles after the beat of row y + 1 that
+holds column x is accepted, which is about one row after the pixel itself.
+
+Drain and IDLE
+~~~~~~~~~~~~~~
+
+``pdet_stream_in`` restarts a count of ``DRAIN_CYCLES`` = 56 at every slot
+it emits, and IDLE can rise only once the count has run out. After a stop
+IDLE therefore rises 57 cycles after the flush row's last slot s. The last
+pairs leave ``pdet_pairs`` at s + 9, and the last score-line write takes place
+at the edge that ends s + 26 (m + 17), so the count leaves 30 cycles of
+margin over the measured back end and stays 7 cycles within the limit of
+64. The bank ports and the score-line port pass to the
+load sequencer only when IDLE is 1, so no pipeline access is lost.
+
+Throughput and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a row the block takes one pixel every cycle without a stall. A
+1080p60 camera's pyramid at eight levels per octave has 33 levels from
+1920 x 1080 down to 120 x 68, with 12,990,372 pixels, 12,267 rows and 21,809
+flush slots per frame. At 1.0 GHz a frame has 16,666,667 cycles, so the
+pyramid uses 78% of them (779 Mpixel/s), and about 298 cycles per row are
+left for row and level turnaround.
+
+The block needs none of them within a level. With a source that always
+offers a beat there is no gap between rows, into the flush row or from the
+flush row into the next level, because ``pix_tready`` rises in the cycle that
+generates the flush row's last slot. The only turnaround is the flush row of
+W slots per level. In simulation of the ``workload`` run ``pixel_rate_pct``
+is 100.005 and ``row_stall_cycles`` is 0. The rate lies slightly above 100
+because the empty buffer takes the level's first two beats in consecutive
+cycles.
+
+Detection rate
+~~~~~~~~~~~~~~
+
+A window completes only in pixel row 7 of a cell row, at most one per cell
+segment, so detections arise at most once every 8 cycles. The detection port
+can send one a cycle, and the 16-entry FIFO rides out at least 128 cycles of
+``det_tready`` low at the highest rate before a detection is dropped. The
+pyramid above has 178,257 windows per frame, 10.7 million a second, against
+a bound of 125 million.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 32 16
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+     - accesses
+   * - ``u_grad_row0``, ``u_grad_row1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - pixel rows y - 1 and y - 2, 8 pixels a word, row y in
+       ``u_grad_row{y mod 2}``
+     - one read (x mod 8 = 0) and one write (x mod 8 = 7 or the row end) per
+       8 cycles
+   * - ``u_label_row``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - previous label row, 8 labels a word
+     - reads at columns 0 and 8g + 6, writes at 8g + 7 and the row end
+   * - ``u_weight0`` to ``u_weight7``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - word = pair index, byte p = weight of lane p
+     - one read every cycle, writes only while IDLE = 1
+   * - ``u_partial0``, ``u_partial1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - word = cell column, lanes 0 to 15 and 16 to 31, 16 bits each
+     - a read in a segment's second slot and a write after its last, rows 0
+       and 4 without the read, rows 3 and 7 without the write
+   * - ``u_score_line``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - word = window column, 8 slots of 32 bits, words 248 to 255 hold the
+       64 thresholds
+     - per window column a read on beat 5 and a write three cycles later, in
+       rows 3 and 7 of a cell row, the threshold at level start
+
+Every access pattern fits a single port at one pixel per cycle, and no read
+of a macro ever meets a write of the same macro in one cycle. Each macro sits
+behind a wrapper (``pdet_sram_256x64``, ``pdet_sram_256x32``,
+``pdet_sram_64x256``, ``pdet_sram_256x256``) with a simulation model of the
+project's own, in which read data appears after the edge that samples
+``ce_in`` and a read during a write returns the old word. The macros have a
+typical Liberty view only, with 218 ps clock to read data and 50 ps setup and
+hold. Their instances carry a 10% derate (240 ps and 55 ps), and every figure
+below that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port and edge
+     - func
+     - shift
+     - setup / hold uncertainty
+   * - ``clk``
+     - ``clk``, north
+     - 1.000 ns
+     - 5.0 ns
+     - 30 / 8 ps
+   * - ``lite_clk``
+     - ``lite_clk``, north
+     - 2.000 ns, rising with every second ``clk`` rising edge
+     - 5.0 ns
+     - 60 / 8 ps
+   * - ``link_clk``
+     - ``link_clk``, west
+     - 1.250 ns, asynchronous
+     - 5.0 ns
+     - 40 / 8 ps
+
+``clk`` and ``lite_clk`` are related, and paths between them are timed. A
+path from ``lite_clk`` to ``clk`` or back has one ``clk`` period. The SoC
+delivers the two phase-aligned at the ports, and their trees are balanced to
+each other. ``link_clk`` shares no path with them.
+
+ASAP7's scan flops have no asynchronous reset, so every reset is synchronized
+in its own domain and used synchronously (``pdet_reset``). ``rst_n`` passes a
+two-flop synchronizer (``pdet_sync``), and the core reset ``rst`` follows the
+synchronizer output through four more flops. ``core_hold`` rises with the
+synchronizer output and falls two cycles after ``rst``. It clears CTRL and
+MAG_THRESHOLD and blocks the load sequencer. The AXI4-Lite side takes it
+through a ``lite_clk`` register (``hold_seen``) for its ready outputs, which
+therefore fall at the first ``lite_clk`` edge after the hold rises, two or
+three ``clk`` cycles before the core reset. A transaction taken at that edge
+is answered SLVERR and has no effect. The register is needed because the hold
+can change at the ``clk`` edge between two ``lite_clk`` edges, from which the
+900 ps output budget leaves only 40 ps to the port. The four flops keep the
+core reset behind the ready outputs by at least one ``lite_clk`` cycle.
+
+``lite_rst_n`` passes a two-flop synchronizer on ``lite_clk`` and clears the
+AXI4-Lite handshake state only. ``link_rst_n`` is synchronous to
+``link_clk`` and timed as an input with no synchronizer. It clears stage 1's
+sideband bits directly and stage 2's through a one-flop copy, so the first
+beat after release keeps the two-cycle latency.
+
+The modes are ``func`` and ``shift``, constrained by
+``constraints/pdet_func.sdc`` and ``constraints/pdet_shift.sdc``. In
+``shift`` the tester drives the three clock ports at 200 MHz from one
+source, holds ``scan_en`` at 1 and keeps the resets inactive.
+
+Scan test
+~~~~~~~~~
+
+Full scan has eight chains of equal length within 5%, about 1,200 flops
+each, ordered by placement. A lockup latch is inserted wherever a chain
+changes clock, and no chain ends on a synchronizer's first stage. At 200 MHz
+one chain load takes about 6.0 us.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICGx1 cells behind ``pdet_clock_gate``, with SE tied to
+``scan_en``. They gate the input buffer (one per beat), the gradient read
+words, each bank's capture register, the A1 and A2 banks, the accumulators,
+the partial-score data registers, the window stage, the detection FIFO
+entries and output register, and the staging register (one per slot, on
+``lite_clk``). Each enable is the valid of the stage it loads. There are 59
+gates in all.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, over the core area, as ``initialize_floorplan`` and the sign-off
+utilization figure count it. It is 52% at the start, and the core is a 3:2
+rectangle with the long side west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - 2
+     - 1,404.5
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351.1
+     - 1
+     - 351.1
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.1
+     - 8
+     - 12,448.8
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 2,793.0
+     - 3
+     - 8,379.0
+   * - all
+     -
+     -
+     - 14
+     - 22,583.4
+
+The outline follows from the measured cell area, with
+
+- ``A_cell``, the standard-cell area of the synthesized netlist, about
+  4,700 um2
+- ``A_scan = A_cell + n_flop * (a_scan_flop - a_flop)``, the same netlist
+  with every flop counted at the area of its scan twin, about 1.15 A_cell
+- ``A_macro`` = 22,583.4 um2
+- ``A_core = (A_scan + A_macro) / 0.52``
+- core height ``H = sqrt(A_core / 1.5)``, rounded to whole rows of 0.27 um,
+  and width ``1.5 H``, rounded to sites of 0.054 um
+
+With the netlist's 4,635.5 um2 and 697.7 um2 for the scan twins of 9,571
+flops, ``A_scan`` is 5,333.2 um2 and ``A_core`` 53,686 um2, which gives 701
+rows, a core of 283.93 x 189.27 um and 51.95% utilization. The final figures
+are those of the floorplan report written by the layout flow, listed in
+*Layout flow through placement*, section Floorplan. The outline joins the
+sign-off limits at RTL freeze.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Macros are flush with the north edge of the core, and stacked macros abut on
+their pinless edges. In orientation R0 a fakeram has its pins on its west
+edge, and macros whose pins face east are placed MY. The columns and the
+zones of logic between them run from west to east as follows.
+
+::
+
+      pix_*                cfg_*, clocks                                  det_*
+    +------+----+-------+---------+-------+-------+-------+-------+--------+-------+
+    | GR0 >|    | WB0 > |         | < WB3 | WB6 > |       | < PS0 |        | < SL  |
+    |------| FE |-------|  field  |-------|-------| field |       | window |       |
+    | GR1 >|zone| WB1 > |    A    | < WB4 | WB7 > |   B   |-------|  zone  |-------|
+    |------|    |-------|         |-------|-------+       | < PS1 |        | link  |
+    | LR  >|    | WB2 > |         | < WB5 |               |       |        | stage |
+    |------+    |-------|         |-------+               |-------+        |   2   |
+    | link stage 1      |         |                                        |       |
+    +-------------------+---------+----------------------------------------+-------+
+      scan_*                      > pins face east (MY), < pins face west (R0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 12 10 10 10
+
+   * - column or zone
+     - contents
+     - orientation
+     - width (um)
+     - stack (um)
+     - rows below at H = 189.27 um
+   * - front-end macros
+     - ``u_grad_row0``, ``u_grad_row1``, ``u_label_row``, link stage 1 in
+       the rows below
+     - MY, pins east
+     - 16.72
+     - 126.0
+     - 63.3
+   * - front-end zone
+     - input, gradient, pair former, resets
+     -
+     - floor
+     -
+     -
+   * - west banks
+     - ``u_weight0`` to ``u_weight2``
+     - MY, pins east
+     - 33.25
+     - 140.4
+     - 48.9
+   * - field A
+     - pair and capture registers of banks 0 to 5 in bands of 15 um in front
+       of both pin edges, west pre-sum, configuration and staging register
+     -
+     - rest
+     -
+     -
+   * - middle banks
+     - ``u_weight3`` to ``u_weight5``
+     - R0, pins west
+     - 33.25
+     - 140.4
+     - 48.9
+   * - east banks
+     - ``u_weight6``, ``u_weight7``, back to back with the middle banks
+     - MY, pins east
+     - 33.25
+     - 93.6
+     - 95.7
+   * - field B
+     - pair and capture registers of banks 6 and 7, east pre-sum, lane sums,
+       accumulators, partial-score logic
+     -
+     - floor
+     -
+     -
+   * - partial-score macros
+     - ``u_partial0`` over ``u_partial1``
+     - R0, pins west
+     - 33.25
+     - 168.0
+     - 21.3
+   * - window zone
+     - window stage, detection FIFO
+     -
+     - floor
+     -
+     -
+   * - score line
+     - ``u_score_line``, link stage 2 in the rows below
+     - R0, pins west
+     - 33.25
+     - 84.0
+     - 105.3
+
+Every macro pin edge faces the logic that uses it, and none faces another
+macro or the die edge. The middle and east banks stand back to back, so their
+pinless edges abut and no row is left between them. Capture and pair
+registers are placed by query in a band about 15 um deep in front of each
+bank's pins. A zone is never narrower than its floor, which is the room its
+neighbours' pin edges need (15 um at a bank, 14 um at another macro, the
+keep-out at a pinless edge) or the width at which its cells fill half its
+rows, whichever is larger. Field A takes the width that is left.
+
+Column-height check
+~~~~~~~~~~~~~~~~~~~
+
+No column may stack more than 168 um of macros, and every column must keep at
+least 15 um of rows below it in the real core, so that no row beside or under
+a macro is shorter than 14 um. The tallest column, the partial-score macros,
+therefore needs ``H >= 168 + 15 = 183`` um. By the outline formulas this
+holds while ``A_scan >= 0.52 * 1.5 * 183^2 - A_macro``, that is while the
+scan-inserted cell area stays above about 3,540 um2. The width gives the same
+bound. The macro columns take 16.72 + 5 x 33.25 = 182.97 um and the zone
+floors about 91.3 um at the present netlist, 274.3 um in all, which a 3:2
+core reaches at a height of 182.9 um. At the measured outline the
+partial-score column keeps 21.3 um of rows, and field A is about 9.6 um
+wider than its floor. The floorplan stage stops on a column that breaks
+either limit, and the floorplan check in CI measures both again on the
+placed design.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``pix_*`` over the front-end zone, ``clk``, ``rst_n``, ``lite_clk``,
+       ``lite_rst_n`` and ``cfg_*`` over field A, ``det_*`` over the window
+       zone
+     - 268
+   * - west
+     - ``link_clk``, ``link_rst_n``, ``link_in_*``, on the south part below
+       the front-end macros
+     - 578
+   * - east
+     - ``link_out_*``, level with ``link_in_*``
+     - 576
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+
+The west pins share the edge from 1 um above the core's bottom to 1 um below
+the front-end keep-out, about 60 um at the measured outline. They alternate
+between M4 and M6, so each layer has a pin every 0.21 um, at least four M4 or
+three M6 tracks apart. The pin order is the project's own and is written in
+the floorplan script.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry the grid. The macros block M1
+to M4, so buses cross the macro columns on M6, which is horizontal with a
+pitch of 0.064 um. The pair indices of banks 0 to 5 cross the west bank
+column. Across the middle and east bank columns run the 352 wires of the west
+pre-sum, the 256 staging-register wires to the data pins of banks 6 and 7 and
+the score line, the pair indices and tags of banks 6 and 7 (about 50 wires)
+and the link's 576 wires, about 1,250 in all. A core of 189.27 um offers
+2,957 M6 tracks, of which these take about 42%, and the link keeps to the
+south half. The 64 half-cell-sum wires cross the partial-score column. Over
+logic the link also uses M4.
+
+The grid has M1 and M2 rails, M5 straps over logic and over the macros that
+reach the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are
+the block's supply pins.
+
+Clocking
+~~~~~~~~
+
+The ``clk`` tree is built from the north and balanced to the ``lite_clk``
+tree. The macros' clock pins are taken from the register tree at a planned
+early offset d of about 80 ps at SS (two buffer stages), so that hold into
+the macros is met by skew rather than by delay cells on their 3,100 address,
+strobe and data pins. The ``link_clk`` tree enters on the west edge and
+serves stage 1 under the front-end macros and stage 2 under the score line.
+
+Budgets
+-------
+
+Every figure in this section is an estimate. The macro terms rest on the
+typical-only SRAM view with its 10% derate, and the cell terms are ASAP7 RVT
+figures for a DFFHQNx1 (78 ps clock to output at SS, 35 ps at FF, 20 ps setup
+at SS), an AND2x2 (about 40 ps at SS, 15 ps at FF) and a BUFx4 (41 ps at SS,
+22 ps at FF) at light load. OCV is 5% on the terms that do not share a clock
+path.
+
+Weight-bank cycle
+~~~~~~~~~~~~~~~~~
+
+The pair registers load at edge n, the bank samples them at edge n + 1, and
+the capture register takes the read data at edge n + 2. The pair register
+drives the bank's address and strobes through wire alone. In the access cycle
+the read data leaves the bank, passes one AND gate of the enable mask and is
+captured within about 15 um of the pin. The requirements allow up to four
+gates there, so the ECO keeps its room. The macro clock runs early by the
+offset d (80 ps at SS, about 44 ps at FF for the same two buffer stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - terms (ps)
+     - slack (ps)
+   * - setup, pair register to bank pins, SS
+     - 1,000 - d 80 - setup 55 - uncertainty 30 - OCV 10 - clock to
+       output 78 - wire 15
+     - 732
+   * - hold, pair register to bank pins, FF
+     - clock to output 35 - (hold 55 + uncertainty 8 + OCV 4 - d 44)
+     - 12
+   * - hold, pair register to bank pins, SS
+     - clock to output 78 - (hold 55 + uncertainty 8 + OCV 8 - d 80)
+     - 87
+   * - setup, bank to capture register, SS
+     - 1,000 + d 80 - access 240 - AND gate 40 - wire 10 - OCV 15 -
+       setup 20 - uncertainty 30
+     - 725
+   * - hold, bank to capture register, FF
+     - access 196 + AND gate 15 - OCV 11 - d 44 - uncertainty 8 - hold 2
+     - 146
+
+The access is 218 ps typical, 240 ps with the late derate and 196 ps with the
+early one. Without the offset the FF hold check into the macros is short by
+about 32 ps on each pin, so d must stay above about 32 ps at FF and well
+below the 725 ps of setup slack at SS. The setup slack would absorb a
+slow-corner access of up to about 960 ps.
+
+Link stages
+~~~~~~~~~~~
+
+A ``link_clk`` cycle of 1,250 ps less 40 ps of uncertainty leaves 1,210 ps per
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - path
+     - terms (ps)
+     - left for wire (ps)
+   * - ``link_in_*`` to stage 1
+     - 1,250 - input 550 - uncertainty 40 - setup 20
+     - 640
+   * - stage 1 to stage 2, about 250 um of repeated M6
+     - 1,210 - clock to output 78 - setup 20 - OCV 20
+     - 1,092
+   * - stage 2 to ``link_out_*``
+     - 1,250 - output 600 - uncertainty 40 - clock to output 78
+     - 532
+
+A repeater every 40 um or so brings the 250 um crossing to about 300 ps.
+``link_rst_n`` takes the link input budget.
+
+Ports
+~~~~~
+
+Port budgets are given in *pdet interface*. Against ``clk`` the pixel inputs
+leave 520 ps to the first register and the detection outputs 570 ps from the
+last. The AXI4-Lite port leaves 1,040 ps each way in its 2 ns cycle. Every
+AXI4-Lite output is driven from ``lite_clk`` registers, because a ``clk``
+register that changes between two ``lite_clk`` edges leaves only 40 ps
+(2,000 - 900 - 1,000 - 60). Port drivers are BUFx2 and loads 10 fF.
+
+Placement and power
+~~~~~~~~~~~~~~~~~~~
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty,
+is held within 5% of the period (50 ps) before routing starts. At most 35% of
+cells are SLVT. Static IR drop is at most 2% per rail at SS (12.6 mV at
+0.63 V), with 3 mW per weight bank, 2 mW per 256 x 64, 1.5 mW per 256 x 256
+and 1 mW for the 256 x 32, 33.5 mW of macro power in all. The block is one
+level, so the whole limit belongs to it and none is shared with a parent.
+
+Flops and cells
+~~~~~~~~~~~~~~~
+
+The synthesized netlist has 9,571 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - main groups
+   * - weight ports
+     - 2,136
+     - 8 x 267: capture 256, pair register 8, enable copies 3
+   * - accumulator
+     - 1,605
+     - segment sums 32 x 14, partial-score read data 512, running sums 512,
+       half-cell sums on their way out and tags
+   * - lane sums
+     - 1,201
+     - pre-sums 2 x 32 x 11, lane sums 32 x 11, tags
+   * - link
+     - 1,153
+     - 2 stages x 576 and the reset copy
+   * - window stage
+     - 1,116
+     - window-column sums 8 x 51, contributions 8 x 18, score-line data
+       256, slot sums 8 x 22, threshold and compare
+   * - detection FIFO
+     - 893
+     - 15 entries x 54 bits, output register 54, pointers, DROP_COUNT
+   * - gradient
+     - 533
+     - read words, edge registers, difference and label stages
+   * - configuration
+     - 384
+     - staging register 256, AXI4-Lite state, registers, sequencer
+   * - pairs
+     - 271
+     - label shift registers, previous-row words, edge flags, pair registers
+   * - input
+     - 269
+     - two buffered beats of 75 bits, framing, drain count
+   * - resets
+     - 10
+     - two synchronizers, four delay flops, hold
+   * - all
+     - 9,571
+     -
+
+Sign-off
+--------
+
+There is one level, ``pdet``, configured in ``signoff/pdet.toml``, which
+includes the locked ``signoff/pdet.limits.toml``. Its modes are ``func`` and
+``shift``. The ECO revision is the variant ``eco`` of the same
+configuration, with a ``[frozen]`` table and the ECO's own goals. Because the
+block is one flat level, the check of timing across a hierarchy does not
+apply.
+
+The bench's run ``workload`` streams the 1920 x 72 level and a four-level
+pyramid with the source offering a beat in every cycle and ``det_tready``
+high. ``pixel_rate_pct`` is 100 P / (t_last - t_first + 8), with P the pixel
+count of the 1920-wide level and t_first and t_last the cycles in which its
+first and last beats are accepted. ``row_stall_cycles`` is, summed over the
+workload's rows, the number of cycles by which the span from a row's first
+accepted beat to its last exceeds 8 cycles per beat after the first. Both are
+measured at the ports.
+
+The RTL has been simulated, synthesized and placed. The latencies and flop
+counts above are measured, and the outline comes from the floorplan report.
+Routing, extraction and sign-off timing have not been run, so the budgets
+remain estimates.
+
+ECO provision
+-------------
+
+The edge-pair change replaces the edge-pixel substitution with a skip in the
+enables of the affected offsets, at the columns listed under Pairs and
+offsets. The edge flags already exist in ``pdet_pairs`` for the replication
+(``s_west_edge`` for three columns, ``s_east_edge`` for two), so the change
+lies ahead of the pair registers and the access cycle keeps its single gate.
+The requirements budget it at about 40 gates and four flops. The pair-former
+area is kept below 50% placement density, and its clock leaves have room for
+four more flops. The ECO adds or moves at most 200 cells, leaves macros,
+pins, clock tree and grid as they are, and is proved equivalent to the
+patched RTL. ``python3 model/gen_cases.py --eco --out DIR`` writes the bench
+cases with the ECO revision's expected detections.

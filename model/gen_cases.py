@@ -229,8 +229,8 @@ def extreme():
     sawtooth = 254 - 2 * (x % 128)
     levels = [(2, np.tile(triangle, (72, 1)).astype(np.uint8)),
               (61, np.tile(sawtooth, (72, 1)).astype(np.uint8))]
-    case = Case("extreme", "weights at +127 and -128, half-cell sums at the six-offset limits, "
-                "cell sums beyond 16 bits, scores and thresholds beyond 2^20 of both signs", 3, weights, levels)
+    case = Case("extreme", "weights at +127 and -128, half-cell sums at -32768 and +32512, "
+                "cell sums beyond 16 bits, scores down to -2^21 and thresholds beyond 2^20 of both signs", 3, weights, levels)
     return fill_thresholds(case, rng)
 
 
@@ -323,7 +323,7 @@ All files are hex text with one value per line, read with ``$readmemh``.
      - ``pix_tdata`` of every beat, level by level and row by row, bytes
        past a row's last pixel are 0
    * - ``weights.hex``
-     - 384
+     - 512
      - line ``64 * bank + word`` is that weight macro word, lane p in
        bits [8p+7:8p]
    * - ``thresholds.hex``

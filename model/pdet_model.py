@@ -1,6 +1,6 @@
 import numpy as np
 
-OFFSETS = 6
+OFFSETS = 8
 OFFSET_TABLE = ((-1, 0), (0, -1), (-1, -1), (1, -1), (-2, 0), (2, -1), (-2, -1), (-3, 0))
 NO_LABEL = 8
 LANES = 32

@@ -188,9 +188,12 @@ def check_eco_edges():
         assert base_enable[k, y, x] and not eco_enable[k, y, x], f"eco enabled a pair k={k} x={x} y={y}"
     both = base_enable & eco_enable
     assert (base_index[both] == eco_index[both]).all(), "eco changed a pair index"
-    six = np.argwhere(model.pairs(label)[1] != model.pairs(label, eco=True)[1])
+    six = np.argwhere(model.pairs(label, offsets=6)[1] != model.pairs(label, offsets=6, eco=True)[1])
     columns = sorted({int(x) for _, _, x in six})
     assert columns == [0, 1, width - 2, width - 1], f"six-offset eco columns {columns}"
+    eight = np.argwhere(base_enable != eco_enable)
+    columns = sorted({int(x) for _, _, x in eight})
+    assert columns == [0, 1, 2, width - 2, width - 1], f"eight-offset eco columns {columns}"
 
 
 # (level, w, v, score, det_tdata)

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+SS in the functional mode, with ideal clocks before the clock tree. Area is the
+standard-cell area of the netlist after the scan swap, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk / lite_clk / link_clk (ps)
+     - TNS (ps)
+     - hold
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - before d2b659a
+     - synthesis, six offsets
+     - -16.1 (ideal, synthesis)
+     - -23.9
+     - not run
+     - not run
+     - not run
+     - 4,241 before the swap
+   * - `r02 <r02_place_six_banks.rst>`_
+     - d344925 flow, six-offset RTL
+     - placement repair
+     - +75.1 / +189.3 / +300.4
+     - 0
+     - not run
+     - 54
+     - not run
+     - 4,893
+   * - `r03 <r03_place_eight_banks.rst>`_
+     - 175c6f9
+     - placement repair
+     - +58.6 / +217.1 / +376.4
+     - 0
+     - not run
+     - 124
+     - not run
+     - 5,354
+
+``pdet_place.png`` is the placed layout of r03.

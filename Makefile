@@ -1,0 +1,100 @@
+# pdet: build, test and sign-off
+# Tool commands come from tools/pdet.mk. Stages rebuild when the content of their
+# inputs changes, through the checksum files under $(BUILD)/sums.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC := constraints/pdet_func.sdc
+SDC_SHIFT := constraints/pdet_shift.sdc
+
+include tools/pdet.mk
+
+# checksums
+SUMS := $(BUILD)/sums
+sum = $(patsubst %,$(SUMS)/%.sum,$(1))
+
+$(SUMS)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: all test model cases-check bench synth place picture check-floorplan equiv early clean FORCE
+
+all: place
+
+# reference model and generated cases
+model:
+	$(PYTHON) model/test_model.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# testbench on the RTL
+bench:
+	signoff run signoff/pdet.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# synthesis
+synth: $(SYNTH_DIR)/pdet.v
+
+$(SYNTH_DIR)/pdet.v: $(call sum,$(RTL) $(SDC_FUNC) tools/synth.tcl design.json)
+	$(SYNTH)
+
+# layout through placement
+FLOW_COMMON := $(call sum,flow/setup.tcl $(SDC_FUNC))
+
+$(FLOW_DIR)/1_floorplan.odb: $(call sum,flow/floorplan.tcl $(SYNTH_DIR)/pdet.v) $(FLOW_COMMON)
+	$(call PNR,flow/floorplan.tcl)
+
+$(FLOW_DIR)/1_swap.odb: $(call sum,flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb) $(FLOW_COMMON)
+	$(call PNR,flow/scan_swap.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: $(call sum,flow/pdn.tcl $(FLOW_DIR)/1_swap.odb) $(FLOW_COMMON)
+	$(call PNR,flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(call sum,flow/place.tcl $(FLOW_DIR)/2_pdn.odb) $(FLOW_COMMON)
+	$(call PNR,flow/place.tcl)
+
+$(FLOW_DIR)/4_scan.odb: $(call sum,flow/scan_stitch.tcl $(FLOW_DIR)/3_place.odb) $(FLOW_COMMON)
+	$(call PNR,flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(call sum,flow/repair.tcl $(FLOW_DIR)/4_scan.odb) $(FLOW_COMMON)
+	$(call PNR,flow/repair.tcl)
+
+$(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
+
+place: $(FLOW_DIR)/5_place.def
+
+picture: $(FLOW_DIR)/5_place.png
+
+$(FLOW_DIR)/5_place.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/5_place.def)
+	PDET_FLOW=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
+
+# floorplan and scan targets, with the check's own bad case first
+check-floorplan: $(FLOW_DIR)/5_place.def
+	$(PYTHON) flow/check_floorplan.py --selftest
+	$(PYTHON) flow/check_floorplan.py
+
+# the placed netlist against the RTL
+equiv: $(FLOW_DIR)/5_place.v
+	$(EQUIV) $(FLOW_DIR)/5_place.v $(EQUIV_DIR) $(SYNTH_DIR)/stages
+
+# constraints and taps on the placed design
+early: $(FLOW_DIR)/5_place.def
+	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
+
+# what CI runs
+test: model cases-check bench place check-floorplan equiv early
+
+clean:
+	rm -rf $(BUILD)/*

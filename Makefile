@@ -42,7 +42,7 @@ cases-check:
 
 # testbench on the RTL
 bench:
-	signoff run signoff/pdet.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/pdet.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # synthesis
 synth: $(SYNTH_DIR)/pdet.v

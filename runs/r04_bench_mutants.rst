@@ -30,7 +30,7 @@ drives random data there (commit following 03a2628). Run by hand on a copy of
 the RTL with that gate held open, ``test=workload``, ``test=axi`` and
 ``test=runstop`` then fail at their first detection or read-back.
 
-The other three change no output, and no test can catch them:
+The other three change no output, so no test can catch them:
 
 - ``column == 3'(b)`` stuck at 1 in the load of the gradient's row word (two
   draws, one as the condition). For the last byte the row word takes the
@@ -39,5 +39,10 @@ The other three change no output, and no test can catch them:
   clamped to W - 1.
 - ``px_valid && !px_flush`` stuck at 1 in the gradient's word write. The extra
   writes come in the flush row, after that word's read, into the macro that
-  holds row H - 2, which no later row reads, and in bubbles, where the input
-  stage holds its pixel, so they rewrite the same word.
+  holds row H - 2, which no later row of the level reads and the next level
+  overwrites before reading. Bubbles come only at beat boundaries, where the
+  slot position already names the first column of the next word, at which no
+  write is made.
+
+These three rest on reading the RTL. The mutant check's own proof did not
+settle them within its time, and they are not proved here either.

@@ -45,4 +45,14 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - not run
      - 5,354
 
+   * - `r04 <r04_bench_mutants.rst>`_
+     - 03a2628
+     - RTL bench, coverage, mutants
+     - bench 11 of 11, coverage 100 % / 100 %, mutants 93.3 % / 90 %
+     -
+     -
+     -
+     -
+     -
+
 ``pdet_place.png`` is the placed layout of r03.

@@ -29,7 +29,7 @@ names another. Placement timing uses ideal clocks, before the clock tree.
 | throughput | one pixel per cycle, no stall | pixel_rate_pct 100, row_stall_cycles 0 | bench, test=workload |
 | size | about 48,000 cells after scan insertion | 27,523 cells after synthesis, 35,093 standard cells after placement repair (taps aside) | r03 |
 | SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets | r01 |
-| SLVT share | at most 35 % of cells | 4.7 % after placement | r03 |
+| SLVT share | at most 35 % of cells | 5.5 % of 35,093 cells after placement (flow/check_targets.py) | r03 |
 | outline | 3:2, 52 % starting utilization | 283.932 x 189.270 um, 51.99 % | r03 |
 | static IR drop | at most 2 % per rail | 1.19 % VDD, 1.11 % VSS, estimate at placement | r03 |
 | DRC, LVS, antennas | clean | not run (no routing yet) | |

@@ -29,7 +29,7 @@ $(SUMS)/%.sum: % FORCE
 
 FORCE:
 
-.PHONY: all test model cases-check bench synth place picture check-floorplan equiv early clean FORCE
+.PHONY: all test model cases-check bench synth place picture check-floorplan check-targets equiv early clean FORCE
 
 all: place
 
@@ -85,6 +85,11 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --selftest
 	$(PYTHON) flow/check_floorplan.py
 
+# targets that sign-off does not measure, with the check's own bad cases first
+check-targets: $(FLOW_DIR)/5_place.def
+	$(PYTHON) flow/check_targets.py --selftest
+	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/5_place.def
+
 # the placed netlist against the RTL
 equiv: $(FLOW_DIR)/5_place.v
 	$(EQUIV) $(FLOW_DIR)/5_place.v $(EQUIV_DIR) $(SYNTH_DIR)/stages
@@ -94,7 +99,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
 
 # what CI runs
-test: model cases-check bench place check-floorplan equiv early
+test: model cases-check bench place check-floorplan check-targets equiv early
 
 clean:
 	rm -rf $(BUILD)/*

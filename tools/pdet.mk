@@ -35,3 +35,17 @@ EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) $(PYTHON) tools
 .PHONY: tools-check
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# four-state reset check of tests/xprop: the RTL, a copy of it without the reset of det_tvalid,
+# which must fail, then the latest netlist on the kit's cell models
+XPROP_DIR = $(BUILD)/xprop
+XPROP_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/5_place.v)
+XPROP_SIM = $(SIM) --top xprop_tb --seed 1 +seed=1
+define XPROP
+$(PYTHON) tests/xprop/xprop_files.py --out $(XPROP_DIR) --netlist $(XPROP_NETLIST)
+if $(XPROP_SIM) -f $(XPROP_DIR)/selftest.f > $(XPROP_DIR)/selftest.log 2>&1; then echo "xprop selftest: the copy without the det_tvalid reset passed"; exit 1; fi
+grep -q "det_tvalid unknown" $(XPROP_DIR)/selftest.log || { echo "xprop selftest: failed without reporting det_tvalid, see $(XPROP_DIR)/selftest.log"; exit 1; }
+@echo "xprop selftest: the copy without the det_tvalid reset fails, as it must"
+$(XPROP_SIM) -f $(XPROP_DIR)/rtl.f 2>&1 | tee $(XPROP_DIR)/rtl.log
+$(XPROP_SIM) -nospecify +define+NETLIST -f $(XPROP_DIR)/netlist.f 2>&1 | tee $(XPROP_DIR)/netlist.log
+endef

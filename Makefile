@@ -18,6 +18,8 @@ SDC_SHIFT := constraints/pdet_shift.sdc
 
 include tools/pdet.mk
 
+.DEFAULT_GOAL := all
+
 # checksums
 SUMS := $(BUILD)/sums
 sum = $(patsubst %,$(SUMS)/%.sum,$(1))
@@ -103,3 +105,16 @@ test: model cases-check bench place check-floorplan check-targets equiv early
 
 clean:
 	rm -rf $(BUILD)/*
+
+# scan shift through every chain of the latest netlist, with the check's own bad case first
+SCAN_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/5_place.v)
+SCAN_DIR = $(BUILD)/scan
+
+.PHONY: scan-sim xprop
+scan-sim:
+	$(PYTHON) tests/scan/scan_sim.py --selftest --work $(SCAN_DIR) $(SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_sim.py --work $(SCAN_DIR) $(SCAN_NETLIST)
+
+# no control output unknown after reset, in four states
+xprop:
+	$(XPROP)

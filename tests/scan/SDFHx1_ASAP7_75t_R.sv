@@ -1,0 +1,13 @@
+module SDFHx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic SE,
+  input  logic SI,
+  input  logic CLK
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+
+endmodule

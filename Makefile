@@ -101,7 +101,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
 
 # what CI runs
-test: model cases-check bench place check-floorplan check-targets equiv early
+test: model cases-check bench place check-floorplan check-targets equiv early scan-sim xprop
 
 clean:
 	rm -rf $(BUILD)/*
@@ -111,10 +111,10 @@ SCAN_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/5_place.v
 SCAN_DIR = $(BUILD)/scan
 
 .PHONY: scan-sim xprop
-scan-sim:
+scan-sim: $(SCAN_NETLIST)
 	$(PYTHON) tests/scan/scan_sim.py --selftest --work $(SCAN_DIR) $(SCAN_NETLIST)
 	$(PYTHON) tests/scan/scan_sim.py --work $(SCAN_DIR) $(SCAN_NETLIST)
 
 # no control output unknown after reset, in four states
-xprop:
+xprop: $(XPROP_NETLIST)
 	$(XPROP)

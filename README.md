@@ -34,6 +34,9 @@ names another. Placement timing uses ideal clocks, before the clock tree.
 | static IR drop | at most 2 % per rail | 1.19 % VDD, 1.11 % VSS, estimate at placement | r03 |
 | DRC, LVS, antennas | clean | not run (no routing yet) | |
 | equivalence | placed netlist equal to the RTL | proved | r03 |
+| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops, 4.3 %, every chain shifts its pattern (make scan-sim) | r03 |
+| reset | no control output unknown after reset | none over 4,505 cycles, RTL and placed netlist (make xprop) | r03 |
+| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 % and 100 %; 93.3 % and 90 % | r04 |
 | edge-pair ECO | at most 200 cells, equivalent, signed off | not started | |
 
 ## What is closed and what is open
@@ -59,10 +62,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's own checks and the case check, sign-off's lock, design and
-bench checks, synthesis, the layout flow through placement, the floorplan and
-scan check, the equivalence proof of the placed netlist and sign-off's early
-run on the placed DEF. `make place` stops after placement, and `make picture`
+It runs the model's own checks and the case check, sign-off's lock, design,
+bench, coverage and mutant checks, synthesis, the layout flow through
+placement, the floorplan and scan check, the threshold-share check, the
+equivalence proof of the placed netlist, sign-off's early run on the placed
+DEF, the scan shift simulation through all eight chains and the four-state
+reset check. Each project check runs first on its own bad case and must fail
+there. `make place` stops after placement, and `make picture`
 draws the layout. `build/` holds every result and can be a link to a cache
 folder.
 

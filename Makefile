@@ -77,6 +77,36 @@ $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 
 place: $(FLOW_DIR)/5_place.def
 
+# layout from the clock tree on
+$(FLOW_DIR)/6_cts.odb: $(call sum,flow/cts.tcl $(FLOW_DIR)/5_place.odb) $(FLOW_COMMON)
+	$(call PNR,flow/cts.tcl)
+
+$(FLOW_DIR)/7_route.odb: $(call sum,flow/route.tcl $(FLOW_DIR)/6_cts.odb) $(FLOW_COMMON)
+	$(call PNR,flow/route.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_route.odb
+
+# The ECO reads its own copy of the routed database and rewrites final.* only
+# where setup or hold still fails; its report is written either way.
+$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+	$(call PNR,flow/eco.tcl)
+
+$(FLOW_DIR)/final.gds: $(call sum,flow/gds.py) $(FLOW_DIR)/reports/eco.txt
+	$(PYTHON) flow/gds.py $(FLOW_DIR) 2>&1 | tee $(FLOW_DIR)/gds.log
+
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/reports/eco.txt
+gds: $(FLOW_DIR)/final.gds
+layout: gds
+
+# timing and layout of the final database, then the decks on its GDS
+signoff-layout: $(FLOW_DIR)/final.gds
+	signoff run signoff/pdet.toml --only slack,clocks,electrical,placement,macros,grid,routing --out $(BUILD)/signoff-layout
+
+signoff-decks: $(FLOW_DIR)/final.gds
+	signoff run signoff/pdet.toml --only drc,lvs --out $(BUILD)/signoff-decks
+
 picture: $(FLOW_DIR)/5_place.png
 
 $(FLOW_DIR)/5_place.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/5_place.def)
@@ -118,3 +148,26 @@ scan-sim: $(SCAN_NETLIST)
 # no control output unknown after reset, in four states
 xprop: $(XPROP_NETLIST)
 	$(XPROP)
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS_DIR = $(FLOW_DIR)/views
+CORNERS = SS TT FF
+
+$(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
+	export PDET_CORNER=$* && $(call PNR,flow/views.tcl)
+
+handoff: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/pdet_$(corner).lib) $(FLOW_DIR)/final.gds
+	mkdir -p $(BUILD)/handoff
+	cp $(VIEWS_DIR)/pdet_*.lib $(VIEWS_DIR)/pdet.lef $(VIEWS_DIR)/pdet.v $(VIEWS_DIR)/pdet.spef $(BUILD)/handoff/
+	cp $(FLOW_DIR)/final.gds $(BUILD)/handoff/pdet.gds
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/handoff/
+	$(PYTHON) flow/pin_order.py $(FLOW_DIR)/final.def $(BUILD)/handoff/pdet_pins.txt
+
+# the whole sign-off and the project's own checks on the routed design
+signoff: handoff
+	signoff run signoff/pdet.toml --out $(BUILD)/signoff/pdet
+	$(PYTHON) flow/check_floorplan.py
+	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def
+	$(MAKE) scan-sim xprop
+
+.PHONY: handoff signoff

@@ -33,6 +33,25 @@ proc read_libraries {} {
     }
 }
 
+# slow and fast corners, for the stages from the clock tree on
+# The SRAMs have a typical view only, which serves both corners. Where a corner
+# has two issues of one library, the one that matches the slow corner is taken.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt_tag $::vt_tags {
+            set vt [string map {L LVT R RVT SL SLVT} $vt_tag]
+            read_liberty -corner $corner [glob $::nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty -corner $corner [lindex [lsort [glob $::nldm/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+            }
+        }
+        foreach sram $::srams {
+            read_liberty -corner $corner $::nldm/$sram.lib
+        }
+    }
+}
+
 proc read_lefs {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach tag $::vt_tags {
@@ -63,4 +82,58 @@ proc scan_twin {master_name} {
         error "flop $master_name has no scan twin"
     }
     return ""
+}
+
+# rising clock arrival at a pin in one corner, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    foreach line [split $text \n] {
+        if {[regexp {^\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+            return [expr {($early + $late) / 2}]
+        }
+    }
+    error "no rising clock edge reaches [get_full_name $pin]"
+}
+
+# clock pins of the registers of a clock, clock gates and macros left out
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set master [[[[ord::get_db_block] findInst $cell] getMaster] getName]
+        if {![string match ICG* $master] && ![[[[ord::get_db_block] findInst $cell] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# setup and hold of each clock in each corner, to a file and the log
+proc timing_summary {file clocks corners} {
+    set summary [open $file w]
+    puts $summary [format "%-10s %-6s %10s %12s %8s %10s %12s %8s" clock corner \
+        "WNS (ps)" "TNS (ps)" failing "hold WNS" "hold TNS" failing]
+    foreach clock $clocks {
+        foreach corner $corners {
+            set line [format "%-10s %-6s" $clock $corner]
+            foreach delay {max min} {
+                set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+                    -group_path_count 1 -sort_by_slack]
+                set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+                set tns 0.0
+                set failing 0
+                foreach path [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                    set tns [expr {$tns + [get_property $path slack]}]
+                    incr failing
+                }
+                append line [format " %10s %12.1f %8d" [expr {$wns eq "none" ? $wns : [format %.1f $wns]}] $tns $failing]
+            }
+            puts $summary $line
+        }
+    }
+    close $summary
+    set handle [open $file]
+    puts [read $handle]
+    close $handle
 }

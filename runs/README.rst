@@ -55,4 +55,14 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      -
      -
 
+   * - `r05 <r05_routed.rst>`_
+     - f933659
+     - routing, GDS merged
+     - +74.3 / func setup at SS; hold +1.7 func FF, -51.1 shift SS
+     - 0 func
+     - -51.1 ps shift (before the ECO)
+     - not kept
+     - 9
+     - 6,625 (placed, routed)
+
 ``pdet_place.png`` is the placed layout of r03.

@@ -45,7 +45,7 @@ proc repair {found} {
         set ::repaired 1
     }
     if {[dict get $found slew] || [dict get $found load]} {
-        repair_design
+        repair_design -case_ports
     }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin 2

@@ -65,4 +65,14 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 9
      - 6,625 (placed, routed)
 
+   * - `r06 <r06_signoff_layout.rst>`_
+     - commit after 2488b58
+     - GDS, sign-off layout and decks
+     - +57.9 func SS setup
+     - 0
+     - +5.1 ps func FF, +9.5 ps shift
+     - 9 after repair
+     - 9 router; deck DRC pass
+     - 6,625
+
 ``pdet_place.png`` is the placed layout of r03.

@@ -27,7 +27,7 @@ with extracted parasitics.
 | setup, functional mode | met at SS, TT and FF | +74.3 / +206.1 / +275.2 ps after routing | r05 |
 | setup after placement | clk, lite_clk, link_clk | +58.6, +217.1, +376.4 ps | r03 |
 | hold, functional mode | met at every corner | +11.9 / +8.3 / +1.7 ps at SS / TT / FF | r05 |
-| hold, shift mode | met at every corner | -51.1 ps at SS on 4 endpoints from scan_in[2], before the ECO round | r05 |
+| hold, shift mode | met at every corner | +9.5 ps after the ECO stage | r06 |
 | clock tree | slew at most 60 ps, port registers near the mean | 38.1 ps slew, 23.3 ps port skew, 46.0 ps skew | r05 |
 | SRAM clock offset | about 80 ps early at SS | 49 to 79 ps at SS, 14 to 48 ps at FF | r05 |
 | throughput | one pixel per cycle, no stall | pixel_rate_pct 100, row_stall_cycles 0 | bench, test=workload |
@@ -36,9 +36,10 @@ with extracted parasitics.
 | SLVT share | at most 35 % of cells | 5.5 % of 35,093 cells after placement (flow/check_targets.py) | r03 |
 | outline | 3:2, 52 % starting utilization | 283.932 x 189.270 um, 51.99 % | r03 |
 | static IR drop | at most 2 % per rail | 1.19 % VDD, 1.11 % VSS, estimate at placement | r03 |
-| router DRC | clean | 9 violations at weight-bank pin edges | r05 |
-| slew and port buffers | within limits, a buffer at each port | 42 pins over 0.32 ns; 124 ports without a buffer | r05 |
-| DRC, LVS, power | clean | GDS merged; decks and power not run | r05 |
+| router DRC | clean | 9 markers at abutted weight-bank edges | r06 |
+| slew and port buffers | within limits, a buffer at each port | 36 pins of the scan_en tree over 0.32 ns (worst 369 ps); port buffers pass | r06 |
+| DRC, LVS | clean | both pass (SRAMs as black boxes) | r06 |
+| power, static drop on the routed grid | within 2 % | not run | |
 | equivalence | placed netlist equal to the RTL | proved | r03 |
 | scan | eight chains, equal within 5 % | 1,153 to 1,203 flops, 4.3 %, every chain shifts its pattern (make scan-sim) | r03 |
 | reset | no control output unknown after reset | none over 4,505 cycles, RTL and placed netlist (make xprop) | r03 |
@@ -57,10 +58,10 @@ equivalence proof and sign-off's early run.
 The layout is routed and merged to GDS (r05). Functional setup and hold are
 met at every corner by sign-off's timing on the extracted layout.
 
-Open: the router violations at the bank pin edges, the port buffers and slew
-misses, hold in shift mode (repaired by the ECO stage by the flow's own
-timing, not yet confirmed by sign-off), the decks, power and static drop on
-the routed grid, the whole sign-off run with its record, the RTL freeze, and
+DRC and LVS pass and shift-mode hold is met after the ECO stage (r06).
+
+Open: the 9 router markers at the abutted bank edges, the slew misses on the
+scan_en tree, power and static drop on the routed grid, the whole sign-off run with its record, the RTL freeze, and
 the ECO revision. Every open check is listed in `signoff/pending` with its
 reason and figure. The design is not signed off.
 

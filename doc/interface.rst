@@ -202,9 +202,13 @@ Clocks
 ------
 
 ``clk`` runs at 1.0 GHz. ``lite_clk`` runs at 500 MHz, and its rising edges
-coincide with every second rising edge of ``clk``. The two arrive
-phase-aligned at the ports, and paths between them are timed as synchronous
-paths, so no synchronizer separates the configuration logic from the core.
+coincide with every second rising edge of ``clk``. Paths between them are
+timed as synchronous paths, so no synchronizer separates the configuration
+logic from the core. The SoC must deliver the two at the ports within 30 ps
+of each other, in either direction, and check this at its own level. The
+block's constraints add these 30 ps to the setup and hold uncertainty of
+every path between the two clocks (setup 90 ps from ``clk`` to ``lite_clk``
+and 60 ps back, hold 38 ps both ways).
 ``link_clk`` runs at 800 MHz, is asynchronous to both and clocks only the
 link stages. In shift mode all three clock ports are driven at 200 MHz from
 one source.
@@ -229,14 +233,16 @@ east. Pixel x of a row is byte ``x mod 8`` of beat ``floor(x / 8)``.
    * - ``pix_tlast``
      - 1 on the last beat of every row
    * - ``pix_tuser[0]``
-     - 1 on a level's first beat. The block does not rely on it.
+     - 1 on a level's first beat
    * - ``pix_tuser[1]``
      - 1 on a level's last beat, which also has ``pix_tlast`` = 1
    * - ``pix_tuser[7:2]``
      - level index, taken from the level's first beat
 
-The first beat accepted after IDLE = 1, or after a level's last beat, starts
-a level. The level width W is the pixel count of its first row and must be
+Between levels, that is after IDLE = 1, after the core reset or after a
+level's last beat, a beat accepted with ``pix_tuser[0]`` = 1 starts a level.
+A beat accepted between levels with ``pix_tuser[0]`` = 0 is dropped and has
+no effect. ``pix_tuser[0]`` is ignored inside a level. The level width W is the pixel count of its first row and must be
 32 to 1920, and every row of the level must have W pixels. The height H is
 the row count and must be 64 to 1080. The 6-bit index tells up to 64
 levels apart.
@@ -259,7 +265,9 @@ Detections
 ----------
 
 Each detection is a packet of one beat, and ``det_tlast`` is 1 on every
-beat.
+beat. The detection stream marks no end of a level or frame: a level can end
+with no detection, and its last detection can leave long before its last
+window is judged. A receiver finds a detection's level in its level field.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +321,8 @@ the ``lite_clk`` edge that accepts the write to CTRL.
        window stage, within 64 ``clk`` cycles of the flush row's last slot.
    * - RUN cleared between levels
      - A beat can still be accepted in the ``clk`` cycle that follows the
-       edge at which RUN changes. Such a beat starts a level, which is then
-       taken, flushed and drained as above. Otherwise no further beat is
+       edge at which RUN changes. If it has ``pix_tuser[0]`` = 1 it starts
+       a level, which is then taken, flushed and drained as above. Otherwise no further beat is
        accepted, and IDLE rises after the drain.
    * - RUN set again before IDLE has risen
      - The block continues without going idle.
@@ -430,7 +438,10 @@ staging register to the macro word named by its own address, and its
 response follows the macro write. The bank and word named by writes to
 slots 0 to 6 therefore select nothing. Slots that have not been written
 since the last commit keep their previous staging values, even when these
-were staged for another word, and the slots may be written in any order. To
+were staged for another word, and the slots may be written in any order.
+Only the address decides: no count of writes is kept, so a word whose load
+was cut short, by the configuration reset for example, is loaded again from
+any slot and committed by its slot-7 write. To
 change one threshold, all eight thresholds of its word are written and the
 one in slot 7 last.
 
@@ -506,7 +517,8 @@ the ready outputs fall is answered SLVERR and has no effect.
      - empty, IDLE = 1
    * - ``pix_tready``
      - low
-     - low until RUN is set. The first beat accepted then starts a level.
+     - low until RUN is set. Beats are then accepted, and dropped up to
+       the first one with ``pix_tuser[0]`` = 1, which starts a level.
    * - ``det_tvalid``
      - low
      - low until the next detection
@@ -523,7 +535,13 @@ the ready outputs fall is answered SLVERR and has no effect.
      - unaffected
 
 Beats accepted before the core reset is asserted are discarded with the
-level they belong to, and the source restarts at a level boundary.
+level they belong to. The source need not be reset with the core. If it goes
+on with the rest of the level, those beats are accepted and dropped once RUN
+is set, so the stream neither stalls nor starts a level in its middle, and
+the next level is processed normally. While the source offers them, dropped
+beats are accepted at least once every 8 ``clk`` cycles. Clearing RUN while beats are being
+dropped takes effect at once: no further beat is accepted, and IDLE rises
+within 64 ``clk`` cycles.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~

@@ -167,6 +167,29 @@ def pixel_beats(image):
     return [int(word) for word in words.reshape(-1)]
 
 
+def stream_levels(beats):
+    # beats as (tdata, tkeep, tlast, tuser); between levels only a beat with
+    # tuser[0] starts a level, and any other is dropped
+    levels = []
+    rows = None
+    row = []
+    for data, keep, last, user in beats:
+        if rows is None:
+            if not user & 1:
+                continue
+            rows = []
+            index = user >> 2
+        count = keep.bit_length() if last else 8
+        row += [(data >> (8 * n)) & 0xFF for n in range(count)]
+        if last:
+            rows.append(row)
+            row = []
+            if user & 2:
+                levels.append((index, np.array(rows, dtype=np.int32)))
+                rows = None
+    return levels
+
+
 def weight_words(weights):
     weights = np.asarray(weights, dtype=np.int64)
     words = []

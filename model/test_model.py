@@ -276,6 +276,31 @@ def check_beats():
     assert len(words) == 384 and words[66] == (5 << 248) | 0xFF and sum(words) == words[66], "weight words"
 
 
+def level_stream(image, index):
+    words = model.pixel_beats(image)
+    height, width = image.shape
+    per_row = len(words) // height
+    keep = (1 << (width - 8 * (per_row - 1))) - 1
+    beats = []
+    for n, word in enumerate(words):
+        x, y = n % per_row, n // per_row
+        last = x == per_row - 1
+        user = (index << 2) | (2 if last and y == height - 1 else 0) | (1 if n == 0 else 0)
+        beats.append((word, keep if last else 0xFF, last, user))
+    return beats
+
+
+def check_stream_levels():
+    # the rest of a level cut short by a core reset is dropped up to the next level's first beat
+    first = np.arange(6 * 20).reshape(6, 20) % 256
+    second = (np.arange(4 * 13).reshape(4, 13) * 7) % 256
+    cut = level_stream(first, 5)[7:]
+    got = model.stream_levels(cut + level_stream(second, 6))
+    assert len(got) == 1 and got[0][0] == 6 and np.array_equal(got[0][1], second), "stream after a cut level"
+    got = model.stream_levels(level_stream(first, 5) + level_stream(second, 6))
+    assert [index for index, _ in got] == [5, 6] and np.array_equal(got[0][1], first), "two whole levels"
+
+
 CHECKS = [
     check_labels,
     check_label_edges,
@@ -287,6 +312,7 @@ CHECKS = [
     check_fifo,
     check_bounds,
     check_beats,
+    check_stream_levels,
 ]
 
 

@@ -60,13 +60,18 @@ module pdet_stream_in
   logic [BEAT_BITS-1:0]  beat1_q;
 
   // input side
+  // Outside a level, a beat without the level-start flag is accepted and
+  // dropped. After a core reset in mid-level the source goes on with the rest
+  // of that level, and the block must not stall it or take it for a new level.
   logic                  accept;
+  logic                  take;
   logic                  level_end_in;
   logic [2:0]            last_byte_in;
   logic [LEVEL_BITS-1:0] level_in;
 
   assign pix_tready = ready_q && !rst;
   assign accept = pix_tvalid && pix_tready;
+  assign take = accept && (in_level_q || pix_tuser[0]);
   assign level_end_in = pix_tlast && pix_tuser[1];
   assign level_in = in_level_q ? level_q : pix_tuser[7:2];
 
@@ -92,14 +97,14 @@ module pdet_stream_in
 
   pdet_clock_gate u_beat0_gate (
     .clk         (clk),
-    .enable      (accept && !write_slot_q),
+    .enable      (take && !write_slot_q),
     .test_enable (scan_en),
     .gclk        (beat0_clk)
   );
 
   pdet_clock_gate u_beat1_gate (
     .clk         (clk),
-    .enable      (accept && write_slot_q),
+    .enable      (take && write_slot_q),
     .test_enable (scan_en),
     .gclk        (beat1_clk)
   );
@@ -153,8 +158,8 @@ module pdet_stream_in
   logic                  idle_next;
   logic                  ready_next;
 
-  assign fill_next = fill_q + 2'(accept) - 2'(beat_done);
-  assign in_level_next = accept ? !level_end_in : in_level_q;
+  assign fill_next = fill_q + 2'(take) - 2'(beat_done);
+  assign in_level_next = take ? !level_end_in : in_level_q;
 
   // beats wait from a level's last beat until the flush row's last slot, so the next level's
   // first pixel follows the flush row without a gap
@@ -163,12 +168,12 @@ module pdet_stream_in
     if (emit_flush && x_q == width_before_last_q) begin
       hold_next = 1'b0;
     end
-    if (accept && level_end_in) begin
+    if (take && level_end_in) begin
       hold_next = 1'b1;
     end
   end
 
-  assign quiet = !in_level_q && !accept && fill_q == 2'd0 && !flush_q && !hold_q && drain_q == '0;
+  assign quiet = !in_level_q && !take && fill_q == 2'd0 && !flush_q && !hold_q && drain_q == '0;
   assign idle_next = idle_q ? !run : !run && quiet;
   assign ready_next = !idle_next && (run || in_level_next) && fill_next != 2'd2 && !hold_next;
 
@@ -200,7 +205,7 @@ module pdet_stream_in
         drain_q <= drain_q - 1'b1;
       end
 
-      if (accept) begin
+      if (take) begin
         write_slot_q <= !write_slot_q;
       end
 
@@ -233,7 +238,7 @@ module pdet_stream_in
 
   // level index from the level's first beat
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (take) begin
       level_q <= level_in;
     end
   end

@@ -91,5 +91,5 @@ reason = "bits 63 to 54 of a detection beat are zero, and every detection is a p
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "pix_tkeep[0]", "pix_tuser[0]"]
-reason = "register addresses ignore their two low bits, tkeep bit 0 is set on every beat, and the level start is found without tuser bit 0"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "pix_tkeep[0]"]
+reason = "register addresses ignore their two low bits, and tkeep bit 0 is set on every beat"

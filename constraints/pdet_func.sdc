@@ -10,6 +10,15 @@ set_clock_uncertainty -setup 60 [get_clocks lite_clk]
 set_clock_uncertainty -setup 40 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk lite_clk link_clk}]
 
+# port skew between clk and lite_clk
+# The SoC may deliver the two clocks up to 30 ps apart at the ports, either way
+# round (integration rule), so that much is added to the uncertainty of every
+# path between them.
+set_clock_uncertainty -setup 90 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks lite_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks lite_clk] -to [get_clocks clk]
+
 # test controls
 # scan_en is low in functional mode, so the flops take their functional data and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
@@ -48,6 +57,16 @@ set_input_delay {*}$lite -max 900 $config_inputs
 set_input_delay {*}$lite -min 0 $config_inputs
 set_output_delay {*}$lite -max 900 $config_outputs
 set_output_delay {*}$lite -min 0 $config_outputs
+
+# staging register into the macros' write data
+# A staging slot is loaded only when an AXI4-Lite write is accepted, and no macro
+# writes at such an edge: a commit reaches its macro at least one clk cycle after
+# its slot-7 write, and the next write is accepted only after the commit has
+# answered. The hold check on these paths is therefore taken one clk cycle
+# earlier. The testbench asserts that no macro write meets a staging load.
+set staging [get_cells u_config.g_slot*slot_data*]
+set macro_write_data [get_pins {u_weight*.u_ram/wd_in* u_score_line.u_ram/wd_in*}]
+set_multicycle_path -hold -end 1 -from $staging -to $macro_write_data
 
 # fabric link
 # link_rst_n is released by the fabric on link_clk and is timed like the link data

@@ -9,6 +9,15 @@ set_clock_uncertainty -setup 60 [get_clocks lite_clk]
 set_clock_uncertainty -setup 40 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk lite_clk link_clk}]
 
+# port skew between clk and lite_clk
+# The SoC may deliver the two clocks up to 30 ps apart at the ports, either way
+# round (integration rule), so that much is added to the uncertainty of every
+# path between them.
+set_clock_uncertainty -setup 90 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks lite_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks lite_clk] -to [get_clocks clk]
+
 # test controls
 # every scan flop takes its scan input, and the clock gates pass the clock whatever their enables
 set_case_analysis 1 [get_ports scan_en]
@@ -62,6 +71,15 @@ set_input_delay {*}$link -max 2000 $link_inputs
 set_input_delay {*}$link -min 0 $link_inputs
 set_output_delay {*}$link -max 2000 $link_outputs
 set_output_delay {*}$link -min 0 $link_outputs
+
+# staging register into the macros' write data
+# The chains shift through the staging register while the macros' enables take
+# random values, so what a macro stores during shift is never used, and the
+# weights and thresholds are loaded again after test. These paths keep their
+# setup check and have no hold requirement in this mode.
+set staging [get_cells u_config.g_slot*slot_data*]
+set macro_write_data [get_pins {u_weight*.u_ram/wd_in* u_score_line.u_ram/wd_in*}]
+set_false_path -hold -from $staging -to $macro_write_data
 
 # no functional data moves while the chains shift
 set_false_path -from [concat $stream_inputs $config_inputs $link_inputs]

@@ -237,7 +237,9 @@ Pipeline
    * - input
      - ``pdet_stream_in``
      - two-beat buffer on ``pix_*``, one pixel a cycle out, row and level
-       framing, flush row, RUN and IDLE
+       framing, flush row, RUN and IDLE. Between levels only a beat with
+       ``pix_tuser[0]`` = 1 is taken, and others are accepted and dropped,
+       so a source that was not reset with the core finds the next level.
    * - gradient
      - ``pdet_gradient``
      - rows y - 1 and y - 2 in the two gradient-row macros, 8 pixels a word,
@@ -463,7 +465,13 @@ Clocks, resets and modes
 ``clk`` and ``lite_clk`` are related, and paths between them are timed. A
 path from ``lite_clk`` to ``clk`` or back has one ``clk`` period. The SoC
 delivers the two phase-aligned at the ports, and their trees are balanced to
-each other. ``link_clk`` shares no path with them.
+each other. The SoC's two clock branches can still differ, so the ports may
+be up to 30 ps apart either way. That skew is a rule for integration and is
+added to the uncertainty of every path between the two clocks: 90 ps of
+setup from ``clk`` to ``lite_clk``, 60 ps from ``lite_clk`` to ``clk``, and
+38 ps of hold both ways. Without it, a path that closes hold with no slack at
+FF would capture a cycle early once ``lite_clk`` reached its port late, and
+neither block sign-off nor a zero-skew simulation would show it. ``link_clk`` shares no path with them.
 
 ASAP7's scan flops have no asynchronous reset, so every reset is synchronized
 in its own domain and used synchronously (``pdet_reset``). ``rst_n`` passes a
@@ -575,8 +583,11 @@ sign-off limits at RTL freeze.
 Macro columns
 ~~~~~~~~~~~~~
 
-Macros are flush with the north edge of the core, and stacked macros abut on
-their pinless edges. In orientation R0 a fakeram has its pins on its west
+Macros are flush with the north edge of the core, and stacked macros stand
+96 nm (two M4 pitches) apart on their pinless edges. A weight bank's lowest
+read-data pin lies 48 nm above its bottom edge, and an abutting macro below
+would put its M4 blockage within the 72 nm that the wide-metal spacing rule
+asks of that pin's wire. The gap is not counted as macro height. In orientation R0 a fakeram has its pins on its west
 edge, and macros whose pins face east are placed MY. The columns and the
 zones of logic between them run from west to east as follows.
 
@@ -750,7 +761,21 @@ The ``clk`` tree is built from the north and balanced to the ``lite_clk``
 tree. The macros' clock pins are taken from the register tree at a planned
 early offset d of about 80 ps at SS (two buffer stages), so that hold into
 the macros is met by skew rather than by delay cells on their 3,100 address,
-strobe and data pins. The ``link_clk`` tree enters on the west edge and
+strobe and data pins. The offset shrinks with the cell delays to about 40 ps
+at FF, so some pins still take hold buffers there.
+
+The write data of the weight banks and the score line (2,304 pins) comes from
+the staging register on ``lite_clk``. A staging slot is loaded only when an
+AXI4-Lite write is accepted, a commit reaches its macro at least one ``clk``
+cycle after its slot-7 write, and the next write is accepted only after the
+commit has answered. No macro therefore writes at an edge where the staging
+register changes. The functional constraints take the hold check of these
+paths one ``clk`` cycle early, and an assertion in the RTL fails the bench if
+the staging register changes in the cycle that a macro writes. Without it,
+the 38 ps of hold uncertainty between the two clocks would put about 1,200
+more delay cells in the bank channels. In shift mode these paths have no hold
+check, because the chains drive the macros at random and what they store
+during shift is never used. The ``link_clk`` tree enters on the west edge and
 serves stage 1 under the front-end macros and stage 2 under the score line.
 
 Budgets

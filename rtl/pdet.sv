@@ -459,6 +459,18 @@ module pdet
     .rdata (sl_rdata)
   );
 
+  // staging register steady at macro writes
+  // The constraints take the hold check from the staging register into the
+  // macros' write data one cycle early. That holds only while the staging
+  // register never changes at an edge where a macro writes.
+  for (genvar k = 0; k < OFFSETS; k++) begin : g_staging_steady
+    assert property (@(posedge clk) bank_ce[k] && bank_we[k] |=> $stable(stage_data))
+      else $error("staging register changed at a write of weight bank %0d", k);
+  end
+
+  assert property (@(posedge clk) sl_ce && sl_we |=> $stable(stage_data))
+    else $error("staging register changed at a write of the score line");
+
   // detection stream
   pdet_stream_out u_stream_out (
     .clk        (clk),

@@ -17,6 +17,8 @@ LEAST_ROWS_UM = 14.0
 BAND_UM = 15.0
 ROWS_BELOW_UM = 15.0
 MOST_STACK_UM = 168.0
+# two M4 pitches between stacked macros, clear of the lowest pin's spacing to the blockage below
+STACK_GAP_UM = 0.096
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 PIN_LAYERS = ("M4", "M5", "M6", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
@@ -361,16 +363,19 @@ def check_macros(check, design, lef, core):
         right = max(item[0][2] for item in stack)
         columns.append((column, names, left, right, sides.pop() if len(sides) == 1 else "other", stack))
         top = core[3]
+        stacked = 0
         for box, side, _, index, component in stack:
-            if box[3] != top:
-                what = "north core edge" if index == 0 else "the macro above"
-                check.fail("macro position", f"{names[index]} top at {design.um(box[3]):.3f}, not flush with {what} at {design.um(top):.3f}")
+            want = top if top == core[3] else top - round(STACK_GAP_UM * design.units)
+            if box[3] != want:
+                what = "north core edge" if index == 0 else f"{STACK_GAP_UM * 1000:.0f} nm below the macro above"
+                check.fail("macro position", f"{names[index]} top at {design.um(box[3]):.3f}, not {what} at {design.um(want):.3f}")
             top = box[1]
+            stacked += box[3] - box[1]
             if side == "other":
                 check.fail("macro orientation", f"{names[index]} pins face no side")
 
         # column height against the core
-        height = design.um(core[3] - top)
+        height = design.um(stacked)
         below = design.um(top - core[1])
         check.note(f"column {column}: {height:.1f} um of macros, {below:.1f} um of rows below, core {design.um(core[3] - core[1]):.3f} um high")
         if height > MOST_STACK_UM + 1e-6:

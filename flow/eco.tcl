@@ -18,14 +18,17 @@ read_spef $flow_dir/7_route.spef
 set ::clock_tree_built 1
 
 # what fails in a mode: setup, hold, slew and load
+# Slew and load are counted with scan_en free, so that its tree is seen too.
 proc violations {} {
     set found [dict create]
     foreach delay {max min} check {setup hold} {
         dict set found $check [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max 0]]
     }
+    unset_case_analysis [get_ports scan_en]
     dict set found slew [sta::max_slew_violation_count]
     dict set found load [sta::max_capacitance_violation_count]
+    set_case_analysis $::scan_value [get_ports scan_en]
     return $found
 }
 
@@ -45,7 +48,7 @@ proc repair {found} {
         set ::repaired 1
     }
     if {[dict get $found slew] || [dict get $found load]} {
-        repair_design -case_ports
+        repair_design_scan $::scan_value
     }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin 2
@@ -59,6 +62,7 @@ proc repair {found} {
 # Shift is checked alone, in a mode of its own, because the functional mode
 # holds the scan inputs constant and never times them.
 read_sdc $::env(PDET_SDC)
+set scan_value 0
 set_propagated_clock [all_clocks]
 timing_summary $reports/timing_eco_before.txt $clocks {slow fast}
 set found [violations]
@@ -68,6 +72,7 @@ if {[tcl::mathop::+ {*}[dict values $found]]} {
 }
 set_mode shift
 read_sdc $::env(PDET_SHIFT_SDC)
+set scan_value 1
 set_propagated_clock [all_clocks]
 set found [violations]
 puts $record "shift before: $found"

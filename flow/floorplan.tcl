@@ -377,9 +377,12 @@ foreach line [concat \
 
 # macros
 # No column may stack more than 168 um of macros or keep less than 15 um of rows
-# below it in the real core.
+# below it in the real core. Stacked macros stand two M4 pitches apart: the
+# lowest read-data pin of a bank is 48 nm above its bottom edge, and the M4
+# blockage of an abutting macro below would need 72 nm of space from its wire.
 set most_stack [expr {168 * $dbu}]
 set least_below [expr {15 * $dbu}]
+set stack_gap [expr {round(0.096 * $dbu)}]
 puts $report ""
 set placed 0
 foreach entry $plan {
@@ -387,9 +390,14 @@ foreach entry $plan {
     if {$kind ne "column"} continue
     set x [dict get $column_x $name]
     set top $core_uy
+    set stack 0
     foreach macro $names {
         set inst [find_macro $macro]
+        if {$top != $core_uy} {
+            set top [expr {$top - $stack_gap}]
+        }
         set y [expr {$top - [[$inst getMaster] getHeight]}]
+        incr stack [[$inst getMaster] getHeight]
         place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
@@ -401,10 +409,10 @@ foreach entry $plan {
     }
     dict set column_bottom $name $top
     set line [format "column %-14s stack %7s um, %6s um of rows below in a core of %s um" $name \
-        [um [expr {$core_uy - $top}]] [um [expr {$top - $core_ly}]] [um $core_height]]
+        [um $stack] [um [expr {$top - $core_ly}]] [um $core_height]]
     puts $line
     puts $report $line
-    if {$core_uy - $top > $most_stack || $top - $core_ly < $least_below} {
+    if {$stack > $most_stack || $top - $core_ly < $least_below} {
         error "column $name breaks the limit of [um $most_stack] um of macros and [um $least_below] um of rows below"
     }
 }

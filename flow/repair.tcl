@@ -9,10 +9,8 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 
 # electrical repair
-# The constraints hold scan_en at 0, and repair leaves such ports unbuffered
-# unless told: -case_ports gives it the buffer tree that its 8,000 loads need.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_scan 0
 repair_tie_fanout -separation 0.5
 
 # setup repair

@@ -45,10 +45,9 @@ timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 
 # repair what the routes cost, then route the changed nets again
 # Slew comes first: setup repair leaves long buffered wires that the routes
-# slow down past the libraries' limit. The scan_en tree is held constant by
-# the constraints, and repair passes it by unless told.
+# slow down past the libraries' limit.
 global_route -start_incremental
-repair_design -case_ports
+repair_design_scan 0
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -137,3 +137,13 @@ proc timing_summary {file clocks corners} {
     puts [read $handle]
     close $handle
 }
+
+# electrical repair, scan_en included
+# The constraints hold scan_en constant, which takes its net out of slew and
+# load repair, so the constant is lifted while repair buffers its 9,000 loads
+# and then put back at the mode's value.
+proc repair_design_scan {value} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis $value [get_ports scan_en]
+}

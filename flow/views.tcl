@@ -38,13 +38,14 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/pdet_$corner.spef
+read_spef $views/pdet_$corner.spef
 write_timing_model -library_name pdet_$corner $views/pdet_$corner.lib
 
 # corner-free views, written once with the slow corner
 if {$corner eq "SS"} {
-    write_spef $views/pdet.spef
+    file copy -force $views/pdet_$corner.spef $views/pdet.spef
     write_abstract_lef -bloat_occupied_layers $views/pdet.lef
     write_verilog $views/pdet.v
     write_sdc $views/pdet.sdc

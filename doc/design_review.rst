@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Findings R1 to R8 come from that review, and R9 and R10 are faults that
-the project found in its own RTL and synthesis. Each was fixed in the plan or
+the project found in its own RTL and synthesis. R11 to R14 come from a second
+reading of the plan against the requirements, after the first layout. Each was fixed in the plan or
 the design, and the specification carries the fix. Bench runs are named by
 their ``test`` setting.
 
@@ -119,6 +120,47 @@ their ``test`` setting.
        banks (R7). At about 27,500 cells the block stays below the
        estimate, and no logic is added to close the gap.
      - synthesis report, floorplan check in CI
+   * - R11
+     - ``clk`` and ``lite_clk`` enter at separate ports, and paths between
+       them are same-edge hold checks with only 8 ps of uncertainty. A path
+       that closes hold at FF with no slack misses by 17 ps once the SoC
+       delivers ``lite_clk`` 25 ps late, and block sign-off and a zero-skew
+       simulation both pass.
+     - serious
+     - Integration must keep the two ports within 30 ps of each other,
+       either way round. Both modes' constraints add the 30 ps to the setup
+       and hold uncertainty of every path between the two clocks.
+     - sign-off timing in both modes (the constraints carry the margin),
+       SoC-level check of the port skew
+   * - R12
+     - A core reset alone in mid-level left the source offering the rest of
+       the level with ``pix_tuser[0]`` = 0. The block took the next beat as
+       a level's first, so a first row of 1,112 pixels was followed by rows
+       of 1,920, and false detections left under a valid level index.
+     - serious
+     - Between levels only a beat with ``pix_tuser[0]`` = 1 starts a level.
+       Other beats are accepted and dropped, so the stream neither stalls
+       nor starts mid-level, and clearing RUN while dropping takes effect at
+       once. The reference model frames a beat stream the same way.
+     - ``test=core_reset``, model check ``stream_levels``
+   * - R13
+     - ``det_tlast`` had no stated meaning. Read as the end of a level, it
+       cannot be delivered, since a level can have no detection and its last
+       detection can leave before its last window is judged.
+     - moderate
+     - Every detection is a packet of one beat with ``det_tlast`` = 1, and
+       the stream marks no level or frame end.
+     - every bench run checks ``det_tlast`` on each detection
+   * - R14
+     - If the staging register counted writes, a configuration reset after
+       three slot writes would leave the count at 3, so every later word
+       would commit at slot 4 with slots 5 to 7 from the word before, all
+       answered OKAY.
+     - serious
+     - The address alone selects the staging slot, and only a write to slot
+       7 commits. No count is kept, and an interrupted word is loaded again
+       from slot 0.
+     - ``test=lite_reset``
 
 The point not taken was that setting the offset count after the first
 synthesis adds logic to reach a size, because the requirements name the

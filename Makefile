@@ -31,7 +31,7 @@ $(SUMS)/%.sum: % FORCE
 
 FORCE:
 
-.PHONY: all test model cases-check bench synth place picture check-floorplan check-targets equiv early clean FORCE
+.PHONY: all test model cases-check bench synth place picture check-floorplan check-targets check-clocks equiv early clean FORCE
 
 all: place
 
@@ -122,6 +122,19 @@ check-targets: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_targets.py --selftest
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/5_place.def
 
+# clock skew and insertion delay at the port registers of the final layout
+# The corners run one after the other, each in a session of its own.
+$(FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
+	for corner in SS FF; do \
+		PDET_CORNER=$$corner PDET_SDC=$(SDC_FUNC) PDET_FLOW=$(FLOW_DIR) openroad -no_init -no_splash -threads 4 -exit \
+			flow/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report_$$corner.log; \
+	done
+	cat $(FLOW_DIR)/reports/clocks_ports_SS.txt $(FLOW_DIR)/reports/clocks_ports_FF.txt > $@
+
+check-clocks: $(FLOW_DIR)/reports/clocks_ports.txt
+	$(PYTHON) flow/check_targets.py --selftest
+	$(PYTHON) flow/check_targets.py clocks $<
+
 # the placed netlist against the RTL
 equiv: $(FLOW_DIR)/5_place.v
 	$(EQUIV) $(FLOW_DIR)/5_place.v $(EQUIV_DIR) $(SYNTH_DIR)/stages
@@ -168,6 +181,6 @@ signoff: handoff
 	signoff run signoff/pdet.toml --out $(BUILD)/signoff/pdet
 	$(PYTHON) flow/check_floorplan.py
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def
-	$(MAKE) scan-sim xprop
+	$(MAKE) check-clocks scan-sim xprop
 
 .PHONY: handoff signoff

@@ -68,7 +68,7 @@ def check_vt(def_path):
 
 
 def check_clocks(report_path):
-    """REPORT has lines 'CLOCK PERIOD_PS MEAN_PS MIN_PS MAX_PS COUNT', one for each clock and corner."""
+    """REPORT has lines 'CLOCK CORNER PERIOD_PS MEAN_PS MIN_PS MAX_PS COUNT', one for each clock and corner."""
     try:
         lines = Path(report_path).read_text().splitlines()
     except OSError as error:

@@ -100,6 +100,9 @@ dict for {clock patterns} $interfaces {
 
     set inputs [get_ports -filter "direction == input" $patterns]
     set outputs [get_ports -filter "direction == output" $patterns]
+    if {![llength $inputs] || ![llength $outputs]} {
+        error "$clock lacks input or output ports named $patterns"
+    }
     set ports [dict create]
     foreach {side pins} [list inputs [get_fanout -from $inputs -endpoints_only] \
             outputs [get_fanin -to $outputs -startpoints_only]] {

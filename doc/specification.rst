@@ -573,12 +573,35 @@ The outline follows from the measured cell area, with
 - core height ``H = sqrt(A_core / 1.5)``, rounded to whole rows of 0.27 um,
   and width ``1.5 H``, rounded to sites of 0.054 um
 
-With the netlist's 4,635.5 um2 and 697.7 um2 for the scan twins of 9,571
-flops, ``A_scan`` is 5,333.2 um2 and ``A_core`` 53,686 um2, which gives 701
-rows, a core of 283.93 x 189.27 um and 51.95% utilization. The final figures
-are those of the floorplan report written by the layout flow, listed in
-*Layout flow through placement*, section Floorplan. The outline joins the
-sign-off limits at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that run r07 records, and the outline with
+it. The frozen netlist has 27,450 standard cells after synthesis, 9,571 of
+them flops. Its standard-cell area is 4,644.6 um2, and the scan twins of the
+flops add 697.7 um2, so ``A_scan`` is 5,342.3 um2. With the macros'
+22,583.4 um2, ``A_core`` is 53,703 um2. The frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 283.932 (5,258 sites)
+     - 189.270 (701 rows)
+     - 53,739.8
+   * - die
+     - 288.252
+     - 194.400
+     - 56,036.2
+
+The core is 1.5001 times as wide as it is high, and starting utilization is
+51.96%. These figures are those of the floorplan report that the layout flow
+writes. A later RTL change needs a reason from a report, a review or a
+failing test, and is listed in the run records.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -587,8 +610,9 @@ Macros are flush with the north edge of the core, and stacked macros stand
 96 nm (two M4 pitches) apart on their pinless edges. A weight bank's lowest
 read-data pin lies 48 nm above its bottom edge, and an abutting macro below
 would put its M4 blockage within the 72 nm that the wide-metal spacing rule
-asks of that pin's wire. The gap is not counted as macro height. In orientation R0 a fakeram has its pins on its west
-edge, and macros whose pins face east are placed MY. The columns and the
+asks of that pin's wire. The gap is not counted as macro height. In
+orientation R0 a fakeram has its pins on its west edge, and macros whose pins
+face east are placed MY. The columns and the
 zones of logic between them run from west to east as follows.
 
 ::
@@ -700,7 +724,7 @@ scan-inserted cell area stays above about 3,540 um2. The width gives the same
 bound. The macro columns take 16.72 + 5 x 33.25 = 182.97 um and the zone
 floors about 91.3 um at the present netlist, 274.3 um in all, which a 3:2
 core reaches at a height of 182.9 um. At the measured outline the
-partial-score column keeps 21.3 um of rows, and field A is about 9.6 um
+partial-score column keeps 21.2 um of rows, and field A is about 9.6 um
 wider than its floor. The floorplan stage stops on a column that breaks
 either limit, and the floorplan check in CI measures both again on the
 placed design.
@@ -945,10 +969,14 @@ workload's rows, the number of cycles by which the span from a row's first
 accepted beat to its last exceeds 8 cycles per beat after the first. Both are
 measured at the ports.
 
-The RTL has been simulated, synthesized and placed. The latencies and flop
-counts above are measured, and the outline comes from the floorplan report.
-Routing, extraction and sign-off timing have not been run, so the budgets
-remain estimates.
+The design has been taken through routing, extraction and the whole
+sign-off run (run r07), and every check passed. The latencies and flop counts
+above are measured, and the outline comes from the floorplan report. The
+budgets in this document remain the plan's estimates, and the run records give
+the measured figures. Beside the sign-off run, the project's own checks cover
+the scan shift through every chain, the four-state reset check, the SLVT
+share, the floorplan and scan targets, and clock skew and insertion delay at
+the port registers.
 
 ECO provision
 -------------

@@ -75,4 +75,15 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 9 router; deck DRC pass
      - 6,625
 
-``pdet_place.png`` is the placed layout of r03.
+   * - `r07 <r07_full_signoff.rst>`_
+     - 6212fed
+     - whole sign-off, frozen RTL
+     - +57.7 func SS setup, every check's items pass
+     - 0
+     - +0.9 ps func FF, +8.9 ps shift
+     - 2 after repair
+     - 0 router; deck DRC pass
+     - 6,667.4 (final, with taps)
+
+``pdet_place.png`` is the placed layout of r07 and ``pdet_route.png`` its
+routed layout.

@@ -10,60 +10,57 @@ second AXI4-Stream. Weights and thresholds load over AXI4-Lite, and a 576-bit
 fabric link crosses the block from west to east on its own clock. The block is
 flat, with 14 SRAM macros.
 
-![placed layout, run r03](runs/pdet_place.png)
+![placed layout, run r07](runs/pdet_place.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
 
 ## Targets and results
 
-Figures are from the runs in `runs/`: placement at commit 175c6f9 (r03),
-the bench at 03a2628 (r04) and the routed layout at f933659 (r05), each named
-in its row. Placement timing uses ideal clocks; routed timing is sign-off's,
-with extracted parasitics.
+Every figure below is from run r07 (`runs/r07_full_signoff.rst`): the layout
+rebuilt from synthesis at commit 6212fed, the whole sign-off run on it and the
+project's own checks. Timing is sign-off's, with extracted parasitics and 5 %
+OCV. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +74.3 / +206.1 / +275.2 ps after routing | r05 |
-| setup after placement | clk, lite_clk, link_clk | +58.6, +217.1, +376.4 ps | r03 |
-| hold, functional mode | met at every corner | +11.9 / +8.3 / +1.7 ps at SS / TT / FF | r05 |
-| hold, shift mode | met at every corner | +9.5 ps after the ECO stage | r06 |
-| clock tree | slew at most 60 ps, port registers near the mean | 38.1 ps slew, 23.3 ps port skew, 46.0 ps skew | r05 |
-| SRAM clock offset | about 80 ps early at SS | 49 to 79 ps at SS, 14 to 48 ps at FF | r05 |
-| throughput | one pixel per cycle, no stall | pixel_rate_pct 100, row_stall_cycles 0 | bench, test=workload |
-| size | about 48,000 cells after scan insertion | 27,523 cells after synthesis, 35,093 standard cells after placement repair (taps aside) | r03 |
-| SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets | r01 |
-| SLVT share | at most 35 % of cells | 5.5 % of 35,093 cells after placement (flow/check_targets.py) | r03 |
-| outline | 3:2, 52 % starting utilization | 283.932 x 189.270 um, 51.99 % | r03 |
-| static IR drop | at most 2 % per rail | 1.19 % VDD, 1.11 % VSS, estimate at placement | r03 |
-| router DRC | clean | 9 markers at abutted weight-bank edges | r06 |
-| slew and port buffers | within limits, a buffer at each port | 36 pins of the scan_en tree over 0.32 ns (worst 369 ps); port buffers pass | r06 |
-| DRC, LVS | clean | both pass (SRAMs as black boxes) | r06 |
-| power, static drop on the routed grid | within 2 % | not run | |
-| equivalence | placed netlist equal to the RTL | proved | r03 |
-| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops, 4.3 %, every chain shifts its pattern (make scan-sim) | r03 |
-| reset | no control output unknown after reset | none over 4,505 cycles, RTL and placed netlist (make xprop) | r03 |
-| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 % and 100 %; 93.3 % and 90 % | r04 |
-| edge-pair ECO | at most 200 cells, equivalent, signed off | not started | |
+| target | specification | measured (r07, 6212fed) |
+|---|---|---|
+| setup, functional mode | met at SS, TT and FF | +57.7 / +205.0 / +268.1 ps |
+| hold, functional mode | met at every corner | +24.0 / +7.8 / +0.9 ps at SS / TT / FF |
+| setup and hold, shift mode | met at every corner | +2,176 ps, +8.9 ps (worst corners) |
+| TNS | 0 | 0 in both modes |
+| clock tree | slew at most 60 ps, port registers near the mean | 44.8 ps slew, 53.4 ps port skew (at most 250 in shift, 11.4 of 50 for clk in func), 77.2 ps skew |
+| port registers, own script | within 5 % of the period or 30 ps of the mean | clk 310.9 ps mean, 6.7 ps off; lite_clk 328.8, 19.2; link_clk 227.8, 5.1 (SS) |
+| SRAM clock offset | about 80 ps early at SS | 57 to 87 ps at SS, 14 to 51 ps at FF |
+| throughput | one pixel per cycle, no stall | bench_pixel_rate_pct 100.005, bench_row_stall_cycles 0 |
+| size | about 48,000 cells after scan insertion | 27,450 cells after synthesis (9,571 flops), 42,673 placed with taps |
+| SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets |
+| SLVT share | at most 35 % of cells | 8.6 % of 42,673 (flow/check_targets.py) |
+| outline | 3:2, 52 % starting utilization | core 283.932 x 189.270 um, die 288.252 x 194.400 um, 51.96 % |
+| global route | no overflow | 2 tracks after repair |
+| router DRC | clean | 0 markers |
+| slew and capacitance | within limits | 0 over, worst 313 ps of 320 at SS |
+| DRC, LVS | clean | pass (SRAMs as black boxes, no SRAM layout on this machine) |
+| antenna | clean | pass (ASAP7 has no antenna rules) |
+| power | | 90.06 mW at SS on the workload, 73.24 mW of it the SRAMs' stated power |
+| static IR drop | at most 2 % per rail | 1.466 % VDD, 1.081 % VSS |
+| equivalence | final netlist equal to the RTL | proved against synthesis; RTL match with 103 of 32,526 points by random cycles |
+| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain shifts its pattern (make scan-sim) |
+| reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) |
+| coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 % |
+| edge-pair ECO | at most 200 cells, equivalent, signed off | not started |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and review documents, the
-reference model and its cases, the RTL of every unit at full size, the
-testbench (eleven runs, all passing), constraints for both modes, synthesis, and
-the layout flow through placement with scan stitching, which meets the
-placement timing targets on every clock and passes the floorplan check, the
-equivalence proof and sign-off's early run.
+The base revision is closed: the whole sign-off run on the r07 layout gives
+SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults
+not applicable), and the project's own checks pass on the same layout. Its
+RTL is frozen at commit 6212fed, with the outline above, as
+`doc/specification.rst` (section RTL freeze) records. No item is pending.
 
-The layout is routed and merged to GDS (r05). Functional setup and hold are
-met at every corner by sign-off's timing on the extracted layout.
-
-DRC and LVS pass and shift-mode hold is met after the ECO stage (r06).
-
-Open: the 9 router markers at the abutted bank edges, the slew misses on the
-scan_en tree, power and static drop on the routed grid, the whole sign-off run with its record, the RTL freeze, and
-the ECO revision. Every open check is listed in `signoff/pending` with its
-reason and figure. The design is not signed off.
+Open: the edge-pair ECO revision and its own sign-off configuration. Weak
+points, each written down in r07: hold at FF is +0.9 ps on a link input, three
+mutants in the gradient unit survive and are argued, not proved, to change no
+output, and 103 compare points of the RTL match rest on random cycles.
 
 The cell count stays under the planned 48,000 even at the largest offset count
 that the specification accepts; the specification says why, and no logic was
@@ -82,7 +79,11 @@ equivalence proof of the placed netlist, sign-off's early run on the placed
 DEF, the scan shift simulation through all eight chains and the four-state
 reset check. Each project check runs first on its own bad case and must fail
 there. `make place` stops after placement, and `make picture`
-draws the layout. `build/` holds every result and can be a link to a cache
+draws the layout. `make signoff` rebuilds everything to the GDS and the
+hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC and
+pin order in `build/handoff`), runs the whole sign-off and then the
+project's own checks on the final layout, clock skew and insertion at the
+port registers among them (`make check-clocks`). `build/` holds every result and can be a link to a cache
 folder.
 
 The project needs the sign-off command `signoff`, which judges every result

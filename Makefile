@@ -125,10 +125,8 @@ check-targets: $(FLOW_DIR)/5_place.def
 # clock skew and insertion delay at the port registers of the final layout
 # The corners run one after the other, each in a session of its own.
 $(FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
-	for corner in SS FF; do \
-		PDET_CORNER=$$corner PDET_SDC=$(SDC_FUNC) PDET_FLOW=$(FLOW_DIR) openroad -no_init -no_splash -threads 4 -exit \
-			flow/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report_$$corner.log; \
-	done
+	export PDET_CORNER=SS && $(call PNR,flow/clock_report.tcl)
+	export PDET_CORNER=FF && $(call PNR,flow/clock_report.tcl)
 	cat $(FLOW_DIR)/reports/clocks_ports_SS.txt $(FLOW_DIR)/reports/clocks_ports_FF.txt > $@
 
 check-clocks: $(FLOW_DIR)/reports/clocks_ports.txt

@@ -19,11 +19,15 @@ set ::clock_tree_built 1
 
 # what fails in a mode: setup, hold, slew and load
 # Slew and load are counted with scan_en free, so that its tree is seen too.
+# Hold counts as failing below 12 ps: a top that reads the block's views sees
+# a few ps less hold slack than the block alone, and sign-off's extraction
+# read up to 5 ps below this stage's on the link inputs.
+set hold_keep 12
 proc violations {} {
     set found [dict create]
-    foreach delay {max min} check {setup hold} {
+    foreach delay {max min} check {setup hold} limit [list 0 $::hold_keep] {
         dict set found $check [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max 0]]
+            -endpoint_path_count 1 -slack_max $limit]]
     }
     unset_case_analysis [get_ports scan_en]
     dict set found slew [sta::max_slew_violation_count]
@@ -54,7 +58,7 @@ proc repair {found} {
         repair_timing -setup -setup_margin 2
     }
     if {[dict get $found hold]} {
-        repair_timing -hold -hold_margin 2
+        repair_timing -hold -hold_margin $::hold_keep
     }
 }
 
@@ -80,7 +84,8 @@ if {[tcl::mathop::+ {*}[dict values $found]]} {
     repair $found
 }
 if {!$repaired} {
-    puts $record "final.odb, final.def and final.v are the router's"
+    file copy -force $flow_dir/7_route.spef $flow_dir/final.spef
+    puts $record "final.odb, final.def, final.v and final.spef are the router's"
     close $record
     exit
 }

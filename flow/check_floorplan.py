@@ -431,6 +431,7 @@ def check_pins(check, design, lef, core, placed):
         bottoms = [item[0][1] for item in placed.values() if item[2] == column]
         below[edge] = min(bottoms) if bottoms else core[3]
     counts = {"north": 0, "south": 0, "west": 0, "east": 0}
+    where = {}
     for name, pin in sorted(design.pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -442,6 +443,7 @@ def check_pins(check, design, lef, core, placed):
         near = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         edge = min(near, key=near.get)
         counts[edge] += 1
+        where[name] = (edge, x, y)
         layer = pin["layers"][0]
         if layer not in PIN_LAYERS:
             check.fail("pin layer", f"{name} is on {layer}, not M4 to M7")
@@ -463,9 +465,47 @@ def check_pins(check, design, lef, core, placed):
             if not stretch[0] - 0.01 <= share <= stretch[1] + 0.01:
                 check.fail("pin side", f"{name} at x {design.um(x):.3f} is outside its part of the {edge} edge")
     check.note("pins per edge: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
+    check_pin_order(check, design, where)
     for name, pin in design.pins.items():
         if pin["use"] in ("POWER", "GROUND") and set(pin["layers"]) != {"M9"}:
             check.fail("routing layers", f"supply pin {name} is on {sorted(set(pin['layers']))}, not M9")
+
+
+def check_pin_order(check, design, where):
+    # the link crosses straight, each output bit at its input bit's height
+    bus = re.compile(r"^link_(in|out)_(data|side)\[(\d+)\]$")
+    heights = {}
+    for name, (edge, x, y) in where.items():
+        found = bus.match(name)
+        if found:
+            heights[(found.group(1), found.group(2), int(found.group(3)))] = y
+    for (way, kind, bit), y in sorted(heights.items()):
+        if way != "out":
+            continue
+        partner = heights.get(("in", kind, bit))
+        if partner is None:
+            check.fail("pin order", f"link_out_{kind}[{bit}] has no link_in_{kind}[{bit}] to face")
+        elif partner != y:
+            check.fail("pin order", f"link_out_{kind}[{bit}] at y {design.um(y):.3f} faces link_in_{kind}[{bit}] at y {design.um(partner):.3f}")
+
+    # bits of each link bus rise from south to north
+    for kind in ("data", "side"):
+        bits = sorted((bit, y) for (way, k, bit), y in heights.items() if way == "in" and k == kind)
+        for (low, low_y), (high, high_y) in zip(bits, bits[1:]):
+            if high_y <= low_y:
+                check.fail("pin order", f"link_in_{kind}[{high}] is not north of link_in_{kind}[{low}]")
+                break
+
+    # scan pairs from west to east, each input just west of its output
+    scan = []
+    for chain in range(8):
+        for kind in ("in", "out"):
+            name = f"scan_{kind}[{chain}]"
+            if name in where:
+                scan.append((name, where[name][1]))
+    for (west, west_x), (east, east_x) in zip(scan, scan[1:]):
+        if east_x <= west_x:
+            check.fail("pin order", f"{east} at x {design.um(east_x):.3f} is not east of {west}")
 
 
 class Netlist:

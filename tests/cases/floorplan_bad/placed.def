@@ -18,13 +18,17 @@ COMPONENTS 7 ;
     - second SDFHx1_ASAP7_75t_L + PLACED ( 22000 2160 ) N ;
     - third SDFHx1_ASAP7_75t_L + PLACED ( 24000 2160 ) N ;
 END COMPONENTS
-PINS 8 ;
+PINS 10 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 52000 204278 ) N ;
     - link_clk + NET link_clk + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 10044 ) N ;
     - link_in_data[0] + NET link_in_data[0] + DIRECTION INPUT + USE SIGNAL
       + LAYER M8 ( -42 -20 ) ( 42 20 ) + FIXED ( 42 12036 ) N ;
+    - link_out_data[0] + NET link_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 104278 14436 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 35012 42 ) N ;
     - pix_tvalid + NET pix_tvalid + DIRECTION INPUT + USE SIGNAL
       + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 20012 42 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL

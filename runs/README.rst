@@ -85,5 +85,15 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,667.4 (final, with taps)
 
+   * - `r08 <r08_hold_margin.rst>`_
+     - 01a4bd4
+     - ECO with 12 ps hold margin, whole sign-off
+     - +57.0 func SS setup
+     - 0
+     - +7.8 ps func FF, +11.6 ps shift
+     - 2 (r07)
+     - 0 router; deck DRC pass
+     - 6,873.6 (final, with taps)
+
 ``pdet_place.png`` is the placed layout of r07 and ``pdet_route.png`` its
 routed layout.

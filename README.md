@@ -17,50 +17,51 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Every figure below is from run r07 (`runs/r07_full_signoff.rst`): the layout
-rebuilt from synthesis at commit 6212fed, the whole sign-off run on it and the
-project's own checks. Timing is sign-off's, with extracted parasitics and 5 %
-OCV. Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure below is from the final layout of run r08
+(`runs/r08_hold_margin.rst`): the r07 layout (`runs/r07_full_signoff.rst`)
+with 12 ps of hold margin added by the ECO stage at commit 01a4bd4. Timing is
+sign-off's, with extracted parasitics and 5 % OCV. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
-| target | specification | measured (r07, 6212fed) |
+| target | specification | measured (r08) |
 |---|---|---|
-| setup, functional mode | met at SS, TT and FF | +57.7 / +205.0 / +268.1 ps |
-| hold, functional mode | met at every corner | +24.0 / +7.8 / +0.9 ps at SS / TT / FF |
-| setup and hold, shift mode | met at every corner | +2,176 ps, +8.9 ps (worst corners) |
+| setup, functional mode | met at SS, TT and FF | +57.0 / +204.3 / +266.6 ps |
+| hold, functional mode | met at every corner | +31.3 / +16.7 / +7.8 ps at SS / TT / FF |
+| setup and hold, shift mode | met at every corner | +2,175.5 ps at SS, +11.6 ps at FF |
 | TNS | 0 | 0 in both modes |
-| clock tree | slew at most 60 ps, port registers near the mean | 44.8 ps slew, 53.4 ps port skew (at most 250 in shift, 11.4 of 50 for clk in func), 77.2 ps skew |
-| port registers, own script | within 5 % of the period or 30 ps of the mean | clk 310.9 ps mean, 6.7 ps off; lite_clk 328.8, 19.2; link_clk 227.8, 5.1 (SS) |
-| SRAM clock offset | about 80 ps early at SS | 57 to 87 ps at SS, 14 to 51 ps at FF |
+| clock tree | slew at most 60 ps, port registers near the mean | 44.8 ps slew, 77.2 ps skew; port skew 11.3 ps of 50 (clk, func, SS), 53.3 ps of 250 in shift |
+| port registers, own script | within 5 % of the period or 30 ps of the mean | SS: clk 311.1 ps mean, 6.8 ps off; lite_clk 328.9, 19.2; link_clk 228.0, 4.9 |
+| SRAM clock offset | about 80 ps early at SS | 57 to 87 ps at SS, 14 to 51 ps at FF (r07 tree) |
 | throughput | one pixel per cycle, no stall | bench_pixel_rate_pct 100.005, bench_row_stall_cycles 0 |
-| size | about 48,000 cells after scan insertion | 27,450 cells after synthesis (9,571 flops), 42,673 placed with taps |
+| size | about 48,000 cells after scan insertion | 27,450 cells after synthesis (9,571 flops), 45,233 placed with taps |
 | SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets |
-| SLVT share | at most 35 % of cells | 8.6 % of 42,673 (flow/check_targets.py) |
+| SLVT share | at most 35 % of cells | 8.1 % of 45,233 (flow/check_targets.py) |
 | outline | 3:2, 52 % starting utilization | core 283.932 x 189.270 um, die 288.252 x 194.400 um, 51.96 % |
-| global route | no overflow | 2 tracks after repair |
+| global route | no overflow | 2 tracks after repair (r07) |
 | router DRC | clean | 0 markers |
-| slew and capacitance | within limits | 0 over, worst 313 ps of 320 at SS |
+| slew and capacitance | within limits | 0 over, worst 313.5 ps of 320 at SS |
 | DRC, LVS | clean | pass (SRAMs as black boxes, no SRAM layout on this machine) |
-| antenna | clean | pass (ASAP7 has no antenna rules) |
-| power | | 90.06 mW at SS on the workload, 73.24 mW of it the SRAMs' stated power |
+| antenna | clean | not applicable, ASAP7 has no antenna rules |
+| power | | 90.26 mW at SS on the workload, about 73 mW of it the SRAMs' stated power |
 | static IR drop | at most 2 % per rail | 1.466 % VDD, 1.081 % VSS |
 | equivalence | final netlist equal to the RTL | proved against synthesis; RTL match with 103 of 32,526 points by random cycles |
-| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain shifts its pattern (make scan-sim) |
+| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain of the final netlist shifts its pattern (make scan-sim) |
 | reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) |
 | coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 % |
 | edge-pair ECO | at most 200 cells, equivalent, signed off | not started |
 
 ## What is closed and what is open
 
-The base revision is closed: the whole sign-off run on the r07 layout gives
-SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults
-not applicable), and the project's own checks pass on the same layout. Its
-RTL is frozen at commit 6212fed, with the outline above, as
-`doc/specification.rst` (section RTL freeze) records. No item is pending.
+The base revision is closed: the whole sign-off run on the r08 layout gives
+SIGNOFF PASS, and the project's own checks pass. Its RTL is frozen at commit
+6212fed, with the outline above, as `doc/specification.rst` (section RTL
+freeze) records. No item is pending.
 
 Open: the edge-pair ECO revision and its own sign-off configuration. Weak
-points, each written down in r07: hold at FF is +0.9 ps on a link input, three
-mutants in the gradient unit survive and are argued, not proved, to change no
-output, and 103 compare points of the RTL match rest on random cycles.
+points, written down in the run records: three mutants in the gradient unit
+survive and are argued, not proved, to change no output; 103 compare points of
+the RTL match rest on random cycles; the hold margin took about ten buffers an
+endpoint because the library's delay cells are barred.
 
 The cell count stays under the planned 48,000 even at the largest offset count
 that the specification accepts; the specification says why, and no logic was

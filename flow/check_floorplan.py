@@ -11,6 +11,9 @@ TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+# outline frozen at RTL freeze, in um
+FROZEN_CORE = (283.932, 189.270)
+FROZEN_DIE = (288.252, 194.400)
 CHAINS = 8
 CHAIN_SPREAD_PCT = 5.0
 LEAST_ROWS_UM = 14.0
@@ -278,6 +281,10 @@ def check_outline(check, design, lef):
     check.note(f"core {width:.3f} x {height:.3f} um, die {design.um(die[2] - die[0]):.3f} x {design.um(die[3] - die[1]):.3f} um")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         check.fail("outline", f"core is {width:.3f} x {height:.3f} um, aspect {width / height:.4f}, not 3:2 west to east")
+    die_size = (design.um(die[2] - die[0]), design.um(die[3] - die[1]))
+    if (round(width, 3), round(height, 3)) != FROZEN_CORE or tuple(round(v, 3) for v in die_size) != FROZEN_DIE:
+        check.fail("outline", f"core {width:.3f} x {height:.3f} um and die {die_size[0]:.3f} x {die_size[1]:.3f} um, "
+                              f"not the frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]} and die {FROZEN_DIE[0]} x {FROZEN_DIE[1]}")
     return core
 
 

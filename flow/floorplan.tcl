@@ -35,17 +35,17 @@ foreach inst [$block getInsts] {
 set netlist_area [expr {$cell_area + $scan_area}]
 
 # core outline
-# The core is 3:2, long side west to east. Its north edge sits on a multiple of
-# 2.16 um (8 rows, 45 M4 tracks), so the macros hung from it have their M4 pins
-# on track. The bottom margin takes up the difference.
-set utilization 0.52
-set aspect 1.5
+# The outline was frozen at RTL freeze: a 3:2 core, long side west to east, at
+# 52 % of the scan-inserted area then (5,342.3 um2 of cells and 22,583.4 um2 of
+# macros). It stays fixed while the netlist grows by ECO or hold cells. The
+# core's north edge sits on a multiple of 2.16 um (8 rows, 45 M4 tracks), so
+# the macros hung from it have their M4 pins on track, and the bottom margin
+# takes up the difference.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
-set core_area [expr {($netlist_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+set rows 701
+set sites 5258
 set margin 2160
 set bottom_rows [expr {8 + (8 - $rows % 8) % 8}]
 set core_lx $margin

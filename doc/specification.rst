@@ -61,6 +61,14 @@ the estimate and eight comes nearest. ``OFFSETS`` is therefore 8, and the
 block has fourteen macros. The remaining gap is left as it is, since the
 requirements allow no logic that serves only to reach a size.
 
+The planned size is corrected to about 27,500 cells after synthesis and scan
+insertion, from the first synthesis at six offsets (run r01) and the
+synthesis at eight offsets with the redrawn floorplan (run r03). The
+specification's ceiling on the sign-off cell count is 55,000, twice the
+corrected figure. Placement adds taps, repair and hold buffers and the clock
+tree to the synthesized count, so the placed figure is higher and is given in
+the run records.
+
 Algorithm
 ---------
 
@@ -600,7 +608,10 @@ flops add 697.7 um2, so ``A_scan`` is 5,342.3 um2. With the macros'
 
 The core is 1.5001 times as wide as it is high, and starting utilization is
 51.96%. These figures are those of the floorplan report that the layout flow
-writes. A later RTL change needs a reason from a report, a review or a
+writes. The floorplan stage sets this outline as a fixed number of rows and
+sites, so a netlist that grows later (ECO or hold cells) keeps it, and the
+specification bounds the die area at 56,030 to 56,040 um2. The floorplan check
+fails on any other core or die. A later RTL change needs a reason from a report, a review or a
 failing test, and is listed in the run records.
 
 Macro columns

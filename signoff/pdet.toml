@@ -1,13 +1,12 @@
-include = "signoff/pdet.limits.toml"
-design = "design.json"
+include = ["signoff/pdet.limits.toml", "signoff/pdet-$variant.toml"]
+name = "pdet-$variant"
+
+# base revision, or eco for the edge-pair ECO revision (-D variant=eco)
+[vars]
+variant = "base"
 
 # lite_clk rises on every second clk edge, phase aligned at the ports
 related_clocks = [["clk", "lite_clk"]]
-
-[files]
-synth = "build/synth/pdet.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
 
 # modes
 [[mode]]

@@ -27,6 +27,9 @@ PNR = mkdir -p $(FLOW_DIR) && $(PNR_ENV) $(LAYPNR) -threads $(THREADS) -no_init 
 # four-state simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = $(POPPY) sim --threads 4
 
+# the testbench from a file list: $(BENCH_SIM) FILES.f PLUSARGS
+BENCH_SIM = $(SIM) --top pdet_tb --seed 1 -f
+
 # equivalence with the RTL of design.json: $(EQUIV) NETLIST FOLDER [STAGES]
 # exit 0 only on a proof; the job, reference and log stay in FOLDER
 EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) $(PYTHON) tools/equiv.py

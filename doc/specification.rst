@@ -828,7 +828,8 @@ Weight-bank cycle
 
 The pair registers load at edge n, the bank samples them at edge n + 1, and
 the capture register takes the read data at edge n + 2. The pair register
-drives the bank's address and strobes through wire alone. In the access cycle
+drives the bank's address and strobes through one inverter, which restores
+the polarity of the QN-output scan flop, and no logic. In the access cycle
 the read data leaves the bank, passes one AND gate of the enable mask and is
 captured within about 15 um of the pin. The requirements allow up to four
 gates there, so the ECO keeps its room. The macro clock runs early by the
@@ -1001,5 +1002,20 @@ The requirements budget it at about 40 gates and four flops. The pair-former
 area is kept below 50% placement density, and its clock leaves have room for
 four more flops. The ECO adds or moves at most 200 cells, leaves macros,
 pins, clock tree and grid as they are, and is proved equivalent to the
-patched RTL. ``python3 model/gen_cases.py --eco --out DIR`` writes the bench
-cases with the ECO revision's expected detections.
+patched RTL.
+
+In the synthesized netlists of both revisions the bank read cycle holds one
+gate of enable logic. Each address and strobe pin is driven by its pair
+register through one inverter, which only restores the polarity of the
+QN-output flip-flop, and each read-data bit passes one AND2 gate of the
+enable mask on its way to the capture register. The ECO adds no cell there,
+because its logic lies ahead of the pair registers, so both revisions keep
+within the four gates that the requirements allow.
+
+``model/gen_cases.py`` also writes every bench case with the ECO revision's
+expected detections into ``tests/cases/eco``, and the ECO revision's
+testbench, patched from ``eco/``, reads them and adds the run ``edges``. That
+case streams levels 32 and 1920 pixels wide with heavy weights on their edge
+cells, so that a single pair clamped where it should be skipped, or skipped
+where its partner lies inside the level, changes a detection. The base RTL
+fails this run.

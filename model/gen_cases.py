@@ -249,6 +249,87 @@ def small():
     return fill_thresholds(case, rng)
 
 
+def edge_threshold(image, weights, mag_threshold):
+    # lowest ECO score of the first and last window columns, so every window that holds an
+    # edge column is detected
+    scores = model.level_scores(image, weights, mag_threshold, eco=True)
+    return int(min(scores[:, 0].min(), scores[:, -1].min()))
+
+
+def strip_scores(index, enable, weights):
+    return model.window_scores(*model.half_cell_sums(model.lane_sums(index, enable, weights)))[:, 0]
+
+
+def check_edges(case):
+    # The base and ECO detections may differ only in the first and last window columns, and
+    # there every single pair that the ECO skips, or that it must keep, moves a detected score.
+    problems = []
+    for level, image in case.levels:
+        height, width = image.shape
+        assert width % 8 == 0 and height >= 64, "edges: every level needs whole cells and a window row"
+        base_scores = model.level_scores(image, case.weights, case.mag_threshold)
+        eco_scores = model.level_scores(image, case.weights, case.mag_threshold, eco=True)
+        threshold = model.threshold_value(case.thresholds[level])
+        differ = set(np.nonzero((base_scores != eco_scores).any(axis=0))[0].tolist())
+        if differ != {0, eco_scores.shape[1] - 1}:
+            problems.append(f"level {level}: base and ECO scores differ in window columns {sorted(differ)}")
+
+        labels = model.labels(image, case.mag_threshold)
+        index, base = model.pairs(labels)
+        _, eco = model.pairs(labels, eco=True)
+        for first, columns in ((0, (0, 1, 2, 3)), (width - 32, (width - 3, width - 2, width - 1))):
+            strip = slice(first, first + 32)
+            strip_index = index[:, :, strip]
+            strip_base = base[:, :, strip]
+            strip_eco = eco[:, :, strip]
+            reference = strip_scores(strip_index, strip_eco, case.weights)
+            detected = reference >= threshold
+
+            for k, (dx, dy) in enumerate(model.OFFSET_TABLE):
+                for column in columns:
+                    rows = [slice(None)]
+                    if not 0 <= column + dx < width and dy == 0:
+                        rows.append(slice(0, 1))
+                    for row in rows:
+                        pair = np.zeros_like(strip_base)
+                        pair[k, row, column - first] = True
+                        if 0 <= column + dx < width:
+                            trial = strip_eco & ~pair
+                            fault = "skipped"
+                        else:
+                            trial = strip_eco | (strip_base & pair)
+                            fault = "clamped"
+                        changed = strip_scores(strip_index, trial, case.weights) != reference
+                        if not (changed & detected).any():
+                            where = "row 0" if row.stop else "all rows"
+                            problems.append(f"level {level}: offset {k} {fault} at column {column}, {where}, "
+                                            "leaves every detection as it is")
+    if problems:
+        raise AssertionError("edges case is blind:\n  " + "\n  ".join(problems))
+
+
+def edges():
+    rng = Random(0x5EED000A)
+    weights = random_weights(rng, -128, 127)
+
+    # The first and last cell columns of a window weigh 96 to 127 in every bank, so each edge
+    # pair moves its window's score by that much and no two of them cancel.
+    edge_lanes = [i + 4 * j for j in range(model.WINDOW_CELLS_Y) for i in (0, model.WINDOW_CELLS_X - 1)]
+    weights[:, :, edge_lanes] = noise((model.OFFSETS, 64, len(edge_lanes)), rng.next(), 96, 127)
+
+    # uniform noise labels nearly every pixel, edge columns included
+    levels = [(9, noise((64, 32), rng.next(), 0, 255).astype(np.uint8)),
+              (10, noise((64, 1920), rng.next(), 0, 255).astype(np.uint8)),
+              (11, noise((64, 32), rng.next(), 0, 255).astype(np.uint8))]
+    case = Case("edges", "pairs at columns 0, 1, 2, W - 2 and W - 1 at every offset from the first row on, "
+                "heavy edge-cell weights, thresholds at ECO scores, so a pair clamped or skipped in error "
+                "changes a detection", 24, weights, levels)
+    chosen = {index: edge_threshold(image, weights, case.mag_threshold) for index, image in levels}
+    fill_thresholds(case, rng, chosen=chosen)
+    check_edges(case)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -261,6 +342,7 @@ def all_cases():
         runstop("runstop_b", 0x5EED0008, 28, "second phase, with new weights, thresholds and MAG_THRESHOLD "
                 "for the same level indices"),
         small(),
+        edges(),
     ]
 
 
@@ -334,11 +416,14 @@ All files are hex text with one value per line, read with ``$readmemh``.
      - ``det_tdata`` of every detection in emission order, a single 0 when
        D is 0
 
-The expected detections assume ``det_tready`` held high. They are those of
-the base revision. The threshold of every level in a case equals one of that
-level's window scores, so the equality case of the comparison is always
-present. ``python3 model/gen_cases.py --eco --out DIR`` writes
-the same cases with the edge-pair skip of the ECO revision into DIR.
+The expected detections assume ``det_tready`` held high. Those in a case
+folder are of the base revision, and the folder of the same name under
+``eco`` holds the case with the detections of the ECO revision, whose pairs
+skip a partner column outside the level. Only ``expected.hex`` and the
+detection count in ``meta.hex`` differ between the two. The threshold of
+every level equals one of that level's window scores, of the ECO revision
+in ``edges`` and of the base revision elsewhere, so the equality case of
+the comparison is always present.
 
 Cases
 -----
@@ -351,30 +436,33 @@ Cases
      - MAG_THRESHOLD
      - windows
      - detections
+     - ECO detections
      - covers
 """
 
 
 def readme(rows):
     text = README_HEAD
-    for case, windows, found in rows:
+    for case, windows, found, eco_found in rows:
         sizes = ", ".join(f"{index}: {image.shape[1]} x {image.shape[0]}" for index, image in case.levels)
         text += (f"   * - ``{case.name}``\n"
                  f"     - {sizes}\n"
                  f"     - {case.mag_threshold}\n"
                  f"     - {windows}\n"
                  f"     - {len(found)}\n"
+                 f"     - {len(eco_found)}\n"
                  f"     - {case.covers}\n")
     return text
 
 
-def generate(target, eco=False, verbose=False):
+def generate(target, verbose=False):
     rows = []
     for case in all_cases():
-        windows, found = write_case(target / case.name, case, eco)
-        rows.append((case, windows, found))
+        windows, found = write_case(target / case.name, case, eco=False)
+        _, eco_found = write_case(target / "eco" / case.name, case, eco=True)
+        rows.append((case, windows, found, eco_found))
         if verbose:
-            print(f"{case.name:12s} windows {windows:5d} detections {len(found):4d}")
+            print(f"{case.name:12s} windows {windows:5d} detections {len(found):4d} eco {len(eco_found):4d}")
     (target / "README.rst").write_text(readme(rows))
 
 
@@ -398,9 +486,17 @@ def compare(expected, actual):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
-    parser.add_argument("--eco", action="store_true")
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--eco", action="store_true",
+                        help="write only the ECO revision's cases, into --out or tests/cases/eco")
     arguments = parser.parse_args()
+
+    if arguments.eco and not arguments.check:
+        target = arguments.out or CASES / "eco"
+        for case in all_cases():
+            windows, found = write_case(target / case.name, case, eco=True)
+            print(f"{case.name:12s} windows {windows:5d} eco detections {len(found):4d}")
+        return 0
 
     target = arguments.out or CASES
     if arguments.check:
@@ -408,17 +504,14 @@ def main():
             print(f"no cases at {target}")
             return 1
         with tempfile.TemporaryDirectory() as scratch:
-            generate(Path(scratch), arguments.eco)
+            generate(Path(scratch))
             differences = compare(Path(scratch), target)
         for line in differences:
             print(line)
         print("cases match the generator" if not differences else f"{len(differences)} files differ")
         return 1 if differences else 0
 
-    if arguments.eco and target.resolve() == CASES.resolve():
-        print("eco cases go to their own folder (--out)")
-        return 1
-    generate(target, arguments.eco, verbose=True)
+    generate(target, verbose=True)
     return 0
 
 

@@ -1,0 +1,7 @@
+design = "build/eco/design.json"
+
+# layout of the ECO revision
+# [files]
+# synth = "build/eco/synth/pdet.v"
+
+# [frozen]

@@ -1,0 +1,1 @@
+00000000fffff61c

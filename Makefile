@@ -167,13 +167,6 @@ CORNERS = SS TT FF
 $(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_CORNER=$* && $(call PNR,flow/views.tcl)
 
-handoff: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/pdet_$(corner).lib) $(FLOW_DIR)/final.gds
-	mkdir -p $(BUILD)/handoff
-	cp $(VIEWS_DIR)/pdet_*.lib $(VIEWS_DIR)/pdet.lef $(VIEWS_DIR)/pdet.v $(VIEWS_DIR)/pdet.spef $(BUILD)/handoff/
-	cp $(FLOW_DIR)/final.gds $(BUILD)/handoff/pdet.gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/handoff/
-	$(PYTHON) flow/pin_order.py $(FLOW_DIR)/final.def $(BUILD)/handoff/pdet_pins.txt
-
 # the whole sign-off and the project's own checks on the routed design
 signoff: handoff
 	signoff run signoff/pdet.toml --out $(BUILD)/signoff/pdet
@@ -182,3 +175,6 @@ signoff: handoff
 	$(MAKE) check-clocks scan-sim xprop
 
 .PHONY: handoff signoff
+
+# rules kept in their own files
+include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,362 @@
+pdet integration
+================
+
+``pdet`` is delivered to SoC integration as a hard block on ASAP7, a flat
+layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
+(0.63 V, 100 C), TT and FF in a functional and a scan-shift mode. The SoC
+carries two instances, one for each forward camera. What the ports do is
+given in *pdet interface*. This document gives what integration must know and
+keep. Figures are those of run r08 unless another run is named.
+
+Hand-off
+--------
+
+``make handoff`` writes each revision into a folder of its own,
+``build/handoff/base`` for the base revision and ``build/handoff/eco`` for the
+edge-pair ECO revision, once its layout has been built. Both folders hold the
+same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``pdet.gds``
+     - layout. The SRAMs are left as their LEF abstracts, because the kit has
+       no layout for them.
+   * - ``pdet.lef``
+     - abstract. Pins at the die edge, M9 supply straps, and every layer
+       from M1 to M9 blocked over the whole outline.
+   * - ``pdet_SS.lib``, ``pdet_TT.lib``, ``pdet_FF.lib``
+     - timing models at the three corners
+   * - ``pdet.v``
+     - routed netlist, fill and tap cells included
+   * - ``pdet.spef``
+     - parasitics of the routed layout, one set for every corner
+   * - ``pdet_func.sdc``, ``pdet_shift.sdc``
+     - constraints of the two modes, written from the final layout
+   * - ``pdet_pins.txt``
+     - pin order. One line for each port with its edge, layer and position,
+       in order along each edge.
+   * - ``pdet_timing.txt``
+     - worst setup and hold of each clock, mode and corner, from the
+       hand-off files read back alone
+
+Two instances
+-------------
+
+Both instances use the same views. They share no signal, so each is timed
+against its own ports only, and their clocks can come from one source or from
+two. The rule between ``clk`` and ``lite_clk`` applies within each instance.
+Each instance has its own resets, its own AXI4-Lite slave with 16-bit
+addresses, which the SoC maps into two separate windows, and its own eight
+scan chains. The two weight sets are loaded separately.
+
+Each instance's link is a separate crossing with a latency of exactly two
+``link_clk`` cycles. Which fabric links cross which instance is the SoC
+floorplan's choice. A link that passes through both instances in series takes
+four cycles, so it must be counted as two crossings. The block requires
+nothing of link ports that are not used, other than a defined level on its
+inputs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - shift mode
+     - mean insertion delay at SS / FF
+     - spread of the port registers at SS
+   * - ``clk``
+     - 1.0 GHz
+     - 200 MHz
+     - 311.1 / 183.6 ps
+     - 6.8 ps
+   * - ``lite_clk``
+     - 500 MHz, rising with every second ``clk`` rising edge
+     - 200 MHz
+     - 328.9 / 191.4 ps
+     - 19.2 ps
+   * - ``link_clk``
+     - 800 MHz, asynchronous to the other two
+     - 200 MHz
+     - 228.0 / 137.4 ps
+     - 4.9 ps
+
+Paths between ``clk`` and ``lite_clk`` are timed as synchronous. The SoC must
+deliver the two at the ports within 30 ps of each other, in either direction,
+and check this at its own level. The block's constraints add these 30 ps to
+the uncertainty of every path between the two clocks, as *pdet interface*,
+section Clocks, states. In shift mode the tester drives the three clock ports
+from one 200 MHz source.
+
+The insertion delays are the mean clock arrival at the registers behind the
+ports, measured by the project's own clock report. A top-level tree that
+balances its registers against the block's must count them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - kind
+     - takes effect
+     - clears
+   * - ``rst_n``
+     - asynchronous, active low
+     - after the sixth rising ``clk`` edge that samples it, through a
+       two-flop synchronizer and four delay flops
+     - pipeline, input buffer, detection FIFO, CTRL, MAG_THRESHOLD and
+       DROP_COUNT
+   * - ``lite_rst_n``
+     - asynchronous, active low
+     - after the second rising ``lite_clk`` edge that samples it
+     - AXI4-Lite handshake state
+   * - ``link_rst_n``
+     - synchronous to ``link_clk``, active low
+     - at the ``link_clk`` edge that samples it
+     - sideband bits of the link
+
+The three resets are independent, and no order between them is required.
+Each acts only through edges of its own clock, so that clock must run while
+the reset is asserted and released. ``link_rst_n`` has no synchronizer in the
+block and must come from a ``link_clk`` register of the fabric. No reset
+clears the SRAMs, so after power-up, once ``rst_n`` and ``lite_rst_n`` are
+released, software loads the weights and thresholds over AXI4-Lite while IDLE
+is 1 and then sets CTRL.RUN.
+
+Port timing
+-----------
+
+Every port budget counts from the clock's mean arrival at the block's own
+registers (the insertion delays above), not from the clock port. The minimum
+input delay of 0 therefore means that an input may change no earlier than the
+clock reaches the registers behind it, and the minimum output delay of 0 that
+a receiving register may ask for no hold beyond that point. Inputs are
+characterized with a BUFx2_ASAP7_75t_R driver and outputs with a load of
+10 fF. A weaker driver or a heavier load must be timed at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``pix_*``, ``det_*``
+     - ``clk``
+     - 450 / 0 ps
+     - 400 / 0 ps
+   * - ``cfg_*``
+     - ``lite_clk``
+     - 900 / 0 ps
+     - 900 / 0 ps
+   * - ``link_in_*``, ``link_rst_n``
+     - ``link_clk``
+     - 550 / 0 ps
+     -
+   * - ``link_out_*``
+     - ``link_clk``
+     -
+     - 600 / 0 ps
+   * - ``scan_in``, ``scan_out``, shift mode
+     - ``clk`` at 200 MHz
+     - 2,000 / 0 ps
+     - 2,000 / 0 ps
+
+``rst_n`` and ``lite_rst_n`` reach only their synchronizers. Their delay from
+the port is bounded to 1,000 ps and 2,000 ps, and they have no hold
+requirement. ``scan_en`` is held at 0 in the functional mode and at 1 in shift
+mode and is not timed, so the tester must let it settle before the first edge
+of either mode. In shift mode the functional ports are not timed, and the
+three resets are held inactive.
+
+Hold margin
+-----------
+
+The layout flow repairs every endpoint whose hold slack is below 12 ps by its
+own extraction. At FF, the corner that sets the hold margin, sign-off gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst hold slack at FF
+     - where
+   * - input ports to registers
+     - 7.8 ps
+     - ``link_in_data[139]``
+   * - registers to output ports
+     - 50.1 ps
+     - ``link_out_data[215]``
+   * - inside the block, functional mode
+     - 11.6 ps
+     - ``u_stream_in`` beat registers
+   * - inside the block, shift mode
+     - 11.6 ps
+     - ``u_stream_in`` beat registers
+
+The top has 7.8 ps for its own clock skew to the link inputs beyond the
+block's 8 ps hold uncertainty. Sign-off's extraction reads up to 5 ps less
+hold on the link inputs than the flow's own, which the 12 ps allows for. At TT
+the worst hold is 16.7 ps and at SS 31.3 ps.
+
+Pins and layers
+---------------
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry the grid.
+The pins sit on the die edge. Each interface takes a stretch of its edge in
+bit order and alternates between two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - north
+     - ``pix_*`` in the west part, ``clk``, ``rst_n``, ``lite_clk``,
+       ``lite_rst_n`` and ``cfg_*`` in the middle, ``det_*`` in the east part
+     - 268
+     - M5, M7
+   * - west
+     - ``link_in_*``, ``link_clk``, ``link_rst_n``, in the south part
+     - 578
+     - M4, M6
+   * - east
+     - ``link_out_*``, each bit level with its input bit
+     - 576
+     - M4, M6
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - M5, M7
+
+``pdet_pins.txt`` gives the exact place of every pin. The pin order is the
+block's own and does not change between revisions.
+
+Power
+-----
+
+VDD and VSS are the block's 13 M9 straps of each net. The straps run north to
+south over the whole core, 1.6 um wide, and alternate VSS and VDD with 1.6 um
+between them, so each net has a strap every 21.6 um. The first VSS strap lies
+6.76 um from the west edge of the die and the first VDD strap 9.96 um from it.
+The top grid must reach every strap.
+
+On the workload the block takes 90.26 mW at SS, about 73 mW of it the SRAMs'
+stated power. Sign-off's static drop, fed at the M9 straps, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - drop at SS
+     - share of the block's 2 % limit
+   * - VDD
+     - 9.2 mV
+     - 1.466 %
+   * - VSS
+     - 6.8 mV
+     - 1.081 %
+
+The block was closed as one level, with the whole 2 % of 0.63 V for itself.
+In the SoC the drop of the top grid up to the straps adds to the block's own,
+so the limit is shared between the levels. If the SoC holds its cells to the
+same 2 %, the top grid may drop at most 0.534 % (3.4 mV) on VDD and 0.919 %
+(5.8 mV) on VSS up to the straps of each instance. A smaller share for the
+block means a denser grid inside it.
+
+SRAM models
+-----------
+
+The fakeram macros of the kit have one typical Liberty view, used at every
+corner, with 218 ps from clock to read data and 50 ps of setup and hold. The
+constraints derate their delays by 10 % early and late. Every timing figure of
+a path through an SRAM, the power and the static drop are therefore
+estimates, and so are the block's timing models for those paths. The macro
+power is the specification's: 3 mW for each weight bank, 2 mW for each
+256 x 64, 1.5 mW for each 256 x 256 and 1 mW for the 256 x 32. The GDS holds
+no SRAM layout, and DRC and LVS took the macros as black boxes.
+
+Constraints
+-----------
+
+The committed constraints compute the port budgets' reference during the
+timing run, with a helper of the sign-off command that an integrator does not
+have. The hand-off constraints are written from the final layout instead.
+Every delay is a number, clocks are propagated, and each port delay names the
+register it counts from with ``-reference_pin``. That register is the one
+nearest the mean clock arrival at SS and FF together, where sign-off takes the
+one nearest the mean at each corner. The constraints keep the driver, load,
+derates and exceptions of the committed ones.
+
+They are read back with the hand-off files alone, as an integrator reads
+them: Liberty of one corner for the cells and the SRAMs, ``pdet.v``,
+``pdet.spef`` and one mode's constraints. The check fails on a name that
+matches nothing, on an ideal clock, on a port with neither a delay nor a
+bound, on an unconstrained endpoint of the functional mode and on a failing
+path. ``make handoff`` first runs it on a copy that names a missing register,
+which must fail. Fill and tap cells have no Liberty view and link as empty
+boxes. On the r08 layout the worst slack of each mode and corner reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off (ps)
+     - hand-off files (ps)
+   * - setup, functional, SS / TT / FF
+     - 57.0 / 204.3 / 266.6
+     - 50.9 / 203.8 / 267.0
+   * - hold, functional, SS / TT / FF
+     - 31.3 / 16.7 / 7.8
+     - 31.5 / 20.3 / 11.8
+   * - setup, shift, SS / TT / FF
+     - 2,175.5 / 2,240.4 / 2,274.1
+     - 2,176.0 / 2,240.7 / 2,274.0
+   * - hold, shift, SS / TT / FF
+     - 31.3 / 19.1 / 11.6
+     - 31.5 / 20.3 / 12.1
+
+The differences come from the parasitics. ``pdet.spef`` is the layout tool's
+extraction, which gives 4.6 % more net capacitance than sign-off's own
+extraction of the same layout, so the worst setup at SS reads 6 ps lower. On
+sign-off's extraction the hand-off constraints give sign-off's figures within
+1.2 ps on every path inside the block. On the ports the single reference
+register moves the figures by up to 4 ps, and the worst hold at FF, on the
+link inputs, becomes 6.1 ps against sign-off's 7.8 ps. With ``pdet.spef`` that
+hold reads 11.8 ps, so sign-off's 7.8 ps is the margin to budget with.
+
+Note that timers differ in which clock arrival at the reference register
+they take for a hold check at an output. With the same files the worst output
+hold at FF reads 52 ps in a standalone OpenSTA and 43 ps in the layout tool,
+against sign-off's 50.1 ps.
+
+ECO revision
+------------
+
+The ECO revision keeps ports, pins, pin order, outline and clock tree, and
+its macros and grid are those of the base revision. Its views replace the
+base revision's without a change at the top. Its measured figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO revision
+   * - setup, functional, SS / TT / FF
+     - ``TBD-ECO``
+   * - worst hold at FF: inputs, outputs, inside
+     - ``TBD-ECO``
+   * - static drop, VDD / VSS
+     - ``TBD-ECO``
+   * - power at SS on the workload
+     - ``TBD-ECO``

@@ -1,4 +1,4 @@
-"""python3 tools/equiv.py NETLIST FOLDER [STAGES]"""
+"""python3 tools/equiv.py NETLIST FOLDER [STAGES] [--golden NETLIST] [--design JSON]"""
 
 import glob
 import json
@@ -70,11 +70,18 @@ def job_text(top, clocks, libs, golden_x, hints):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    options = {"--golden": None, "--design": "design.json"}
+    for option in options:
+        if option in arguments:
+            index = arguments.index(option)
+            options[option] = arguments[index + 1]
+            del arguments[index:index + 2]
+    if len(arguments) not in (2, 3):
         raise SystemExit(__doc__)
-    netlist, folder = Path(sys.argv[1]), Path(sys.argv[2])
-    stages = Path(sys.argv[3]) if len(sys.argv) == 4 else None
-    design = json.loads(Path("design.json").read_text())
+    netlist, folder = Path(arguments[0]), Path(arguments[1])
+    stages = Path(arguments[2]) if len(arguments) == 3 else None
+    design = json.loads(Path(options["--design"]).read_text())
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
     libs = libraries()
@@ -101,6 +108,10 @@ def main():
     if golden_x == "dont_care":
         print(f"equiv: the reference has {', '.join(sorted(kinds & UNKNOWN_KINDS))}, so golden_x is dont_care")
 
+    # another netlist as the golden: the RTL's reference still gives the boxes' ports
+    if options["--golden"]:
+        (inputs / "ref.v").write_text(without_scan_output(Path(options["--golden"]).read_text(), top))
+        golden_x = "free"
     (inputs / "net.v").write_text(without_scan_output(netlist.read_text(), top))
     if stages:
         shutil.copytree(os.path.realpath(stages), inputs / "stages")

@@ -78,7 +78,7 @@ $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 place: $(FLOW_DIR)/5_place.def
 
 # layout from the clock tree on
-$(FLOW_DIR)/6_cts.odb: $(call sum,flow/cts.tcl $(FLOW_DIR)/5_place.odb) $(FLOW_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(call sum,flow/cts.tcl flow/scan_order.tcl $(FLOW_DIR)/5_place.odb) $(FLOW_COMMON)
 	$(call PNR,flow/cts.tcl)
 
 $(FLOW_DIR)/7_route.odb: $(call sum,flow/route.tcl $(FLOW_DIR)/6_cts.odb) $(FLOW_COMMON)

@@ -510,8 +510,15 @@ Scan test
 ~~~~~~~~~
 
 Full scan has eight chains of equal length within 5%, about 1,200 flops
-each, ordered by placement. A lockup latch is inserted wherever a chain
-changes clock, and no chain ends on a synchronizer's first stage. At 200 MHz
+each, ordered by placement and then, once the clock tree is built, by clock
+leaf. A lockup latch is inserted wherever a chain changes clock, and no chain
+ends on a synchronizer's first stage.
+
+A shift path between flops on different clock leaves shares only the trunk of
+their clock paths, so it gets little of the derate's pessimism back and
+needed hold delay. With the placement order alone 5,823 neighbours of a chain
+sat on different leaves and took 6,249 hold buffers (run r08). Grouped by
+leaf, 776 such neighbours remain. At 200 MHz
 one chain load takes about 6.0 us.
 
 Clock gating

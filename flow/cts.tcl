@@ -4,7 +4,7 @@ read_corner_libraries
 read_db $flow_dir/5_place.odb
 read_sdc $::env(PDET_SDC)
 set_layers
-set_dont_use $dont_use_cells
+set_repair_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
@@ -232,6 +232,10 @@ foreach {inst feed} $sram_feed {
 detailed_placement
 estimate_parasitics -placement
 
+# scan chains regrouped by clock leaf, before hold repair sees them
+source [file join [file dirname [info script]] scan_order.tcl]
+order_chains_by_leaf 8 $reports/scan_order.rpt
+
 # constraints again, with the port budgets on the built trees
 read_sdc $::env(PDET_SDC)
 set_propagated_clock [all_clocks]
@@ -239,7 +243,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_cts.rpt
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_corner_libraries
 read_db $flow_dir/7_route.odb
 set_layers
-set_dont_use $dont_use_cells
+set_repair_cells
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 set clocks {clk lite_clk link_clk}
@@ -58,7 +58,7 @@ proc repair {found} {
         repair_timing -setup -setup_margin 2
     }
     if {[dict get $found hold]} {
-        repair_timing -hold -hold_margin $::hold_keep
+        repair_hold $::hold_keep
     }
 }
 

@@ -4,7 +4,7 @@ read_libraries
 read_db $flow_dir/4_scan.odb
 read_sdc $::env(PDET_SDC)
 set_layers
-set_dont_use $dont_use_cells
+set_repair_cells
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 

@@ -4,7 +4,7 @@ read_corner_libraries
 read_db $flow_dir/6_cts.odb
 set_layers
 set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
+set_repair_cells
 
 # The port budgets refer to the register nearest the trees' mean latency,
 # which is picked when the constraints are read, so wires are estimated first.
@@ -49,7 +49,7 @@ timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 global_route -start_incremental
 repair_design_scan 0
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -11,10 +11,32 @@ set vt_tags {L R SL}
 set srams {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256}
 set nldm $platform/lib/NLDM
 
-# cells that repairs must leave alone, as in synthesis
+# cells that repairs must leave alone
+# Flops, clock gates and latches keep the masters that synthesis, the scan swap
+# and the tree gave them. Cells of fractional diffusion (xp33 to xp67) and of
+# drive 1.5 stay barred for logic, as in synthesis, because the kit flow bars
+# them for pin access. The delay cells HB3xp67 and HB4xp67 are taken back for
+# hold repair alone: at FF they give 21 and 28 ps, where a BUFx2 of about the
+# same area gives 11 ps, so an endpoint needs a third of the cells.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DFF* DHL* DLL*
+}
+set delay_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc set_repair_cells {} {
+    set_dont_use $::dont_use_cells
+    set_dont_use [get_lib_cells $::delay_cells]
+}
+
+# hold repair with the delay cells, and with no other buffer
+proc repair_hold {margin} {
+    set buffers [get_lib_cells {*/BUF*}]
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells $::delay_cells]
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $buffers
+    set_dont_use [get_lib_cells $::delay_cells]
 }
 
 # flops take the leftmost threshold, and so do the cells the flow adds itself

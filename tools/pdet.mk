@@ -43,9 +43,10 @@ tools-check:
 # which must fail, then the latest netlist on the kit's cell models
 XPROP_DIR = $(BUILD)/xprop
 XPROP_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/5_place.v)
+XPROP_DESIGN = design.json
 XPROP_SIM = $(SIM) --top xprop_tb --seed 1 +seed=1
 define XPROP
-$(PYTHON) tests/xprop/xprop_files.py --out $(XPROP_DIR) --netlist $(XPROP_NETLIST)
+$(PYTHON) tests/xprop/xprop_files.py --out $(XPROP_DIR) --netlist $(XPROP_NETLIST) --design $(XPROP_DESIGN)
 if $(XPROP_SIM) -f $(XPROP_DIR)/selftest.f > $(XPROP_DIR)/selftest.log 2>&1; then echo "xprop selftest: the copy without the det_tvalid reset passed"; exit 1; fi
 grep -q "det_tvalid unknown" $(XPROP_DIR)/selftest.log || { echo "xprop selftest: failed without reporting det_tvalid, see $(XPROP_DIR)/selftest.log"; exit 1; }
 @echo "xprop selftest: the copy without the det_tvalid reset fails, as it must"

@@ -142,7 +142,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
 
 # what CI runs
-test: model cases-check bench place check-floorplan check-targets equiv early scan-sim xprop
+test: model cases-check bench eco-bench eco-bench-selftest place check-floorplan check-targets equiv early scan-sim xprop
 
 clean:
 	rm -rf $(BUILD)/*
@@ -167,13 +167,30 @@ CORNERS = SS TT FF
 $(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_CORNER=$* && $(call PNR,flow/views.tcl)
 
-# the whole sign-off and the project's own checks on the routed design
-signoff: handoff
-	signoff run signoff/pdet.toml --out $(BUILD)/signoff/pdet
-	$(PYTHON) flow/check_floorplan.py
+# the whole sign-off of both revisions and the project's own checks on each
+# SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+ECO_FLOW = $(BUILD)/eco/flow
+
+signoff: handoff eco-equiv
+	signoff run signoff/pdet.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-base
+	signoff run signoff/pdet.toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-eco
+	$(MAKE) own-checks own-checks-eco
+
+# floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
+own-checks: $(FLOW_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py --placed $(FLOW_DIR)/final.def
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def
 	$(MAKE) check-clocks scan-sim xprop
 
+own-checks-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/clocks_ports.txt $(BUILD)/eco/design.json
+	$(PYTHON) flow/check_floorplan.py --placed $(ECO_FLOW)/final.def
+	$(PYTHON) flow/check_targets.py vt $(ECO_FLOW)/final.def
+	$(PYTHON) flow/check_targets.py clocks $(ECO_FLOW)/reports/clocks_ports.txt
+	$(PYTHON) tests/scan/scan_sim.py --work $(BUILD)/eco/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(ECO_FLOW)/final.v
+	$(MAKE) xprop XPROP_NETLIST=$(ECO_FLOW)/final.v XPROP_DIR=$(BUILD)/eco/xprop XPROP_DESIGN=$(BUILD)/eco/design.json
+
+.PHONY: own-checks own-checks-eco
 .PHONY: handoff signoff
 
 # rules kept in their own files

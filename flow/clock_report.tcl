@@ -70,6 +70,8 @@ if {[llength $unextracted]} {
 # constraints on the built trees
 # The port budgets refer to the register nearest each tree's mean arrival,
 # which the constraints look up only once the trees are marked as built.
+# The constraints set a variable srams of their own, so the names are kept apart.
+set sram_masters $srams
 set ::clock_tree_built 1
 read_sdc $::env(PDET_SDC)
 set_propagated_clock [all_clocks]
@@ -93,7 +95,7 @@ dict for {clock patterns} $interfaces {
     set registers [dict create]
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set master [get_property [$pin instance] ref_name]
-        if {$master ni $srams && ![string match ICG* $master]} {
+        if {$master ni $sram_masters && ![string match ICG* $master]} {
             dict set registers [get_full_name [$pin instance]] $pin
         }
     }

@@ -41,3 +41,10 @@ eco-equiv: $(ECO_FLOW_DIR)/final.v $(ECO_NETLIST) $(ECO_DESIGN)
 	$(EQUIV) $(ECO_NETLIST) $(ECO_EQUIV_DIR)/synth $(BUILD)/eco/synth/stages --design $(ECO_DESIGN)
 	$(EQUIV) $(ECO_FLOW_DIR)/final.v $(ECO_EQUIV_DIR)/final $(BUILD)/eco/synth/stages --design $(ECO_DESIGN)
 	$(EQUIV) $(ECO_FLOW_DIR)/final.v $(ECO_EQUIV_DIR)/final_synth --golden $(ECO_NETLIST) --design $(ECO_DESIGN)
+
+# clock skew and insertion at the port registers of the ECO revision, a session a corner
+$(ECO_FLOW_DIR)/reports/clocks_ports.txt: private FLOW_DIR = $(ECO_FLOW_DIR)
+$(ECO_FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(ECO_FLOW_DIR)/final.odb $(FLOW_COMMON)
+	export PDET_CORNER=SS && $(call PNR,flow/clock_report.tcl)
+	export PDET_CORNER=FF && $(call PNR,flow/clock_report.tcl)
+	cat $(ECO_FLOW_DIR)/reports/clocks_ports_SS.txt $(ECO_FLOW_DIR)/reports/clocks_ports_FF.txt > $@

@@ -1,9 +1,9 @@
 # hand-off of each revision into its own folder
-# The edge-pair revision has a layout folder of its own, which exists only once the ECO has run.
+# The edge-pair revision has a layout folder of its own, made by the ECO stage.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_FLOW_base = $(FLOW_DIR)
 HANDOFF_FLOW_eco = $(BUILD)/eco/flow
-HANDOFF_REVISIONS = base $(if $(wildcard $(HANDOFF_FLOW_eco)/final.odb),eco)
+HANDOFF_REVISIONS = base eco
 
 # $(call HANDOFF_RULES,REVISION)
 # The constraints are read back with the hand-off files alone at every corner,

@@ -38,13 +38,15 @@ def main():
     parser = argparse.ArgumentParser(description="source lists of the four-state reset check")
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design file whose RTL is simulated, the patched copy's for the ECO revision")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     cells = os.path.join(platform, "verilog", "stdcell")
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(arguments.design) as handle:
         design = json.load(handle)
     rtl = [os.path.join(ROOT, name) for name in design["files"]]
     models = [os.path.join(ROOT, name) for name in design["bench"]["files"] if name.startswith("tb/models/")]
@@ -62,7 +64,7 @@ def main():
         target = os.path.join(copy, os.path.basename(name))
         with open(path) as handle:
             text = handle.read()
-        if name == BAD_FILE:
+        if name.endswith(BAD_FILE):
             text, count = BAD_FROM.subn(BAD_TO, text)
             if count != 1:
                 sys.exit(f"xprop: the reset of det_tvalid was not found in {name}")

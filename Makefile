@@ -31,7 +31,7 @@ $(SUMS)/%.sum: % FORCE
 
 FORCE:
 
-.PHONY: all test model cases-check bench synth place picture check-floorplan check-targets check-clocks equiv early clean FORCE
+.PHONY: all test model cases-check bench gradient-proof synth place picture check-floorplan check-targets check-clocks equiv early clean FORCE
 
 all: place
 
@@ -45,6 +45,10 @@ cases-check:
 # testbench on the RTL
 bench:
 	signoff run signoff/pdet.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# the gradient unit's surviving mutants, proved to change no output of the block
+gradient-proof:
+	$(PYTHON) tests/gradient_proof/run.py --out $(BUILD)/gradient_proof
 
 # synthesis
 synth: $(SYNTH_DIR)/pdet.v
@@ -142,7 +146,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
 
 # what CI runs
-test: model cases-check bench eco-bench eco-bench-selftest place check-floorplan check-targets equiv early scan-sim xprop
+test: model cases-check bench gradient-proof eco-bench eco-bench-selftest place check-floorplan check-targets equiv early scan-sim xprop
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1011,6 +1011,15 @@ four more flops. The ECO adds or moves at most 200 cells, leaves macros,
 pins, clock tree and grid as they are, and is proved equivalent to the
 patched RTL.
 
+The patch (``eco/pdet_pairs.patch``) reads only the registered edge flags, so
+it needs no new flop, and the four flops of the requirements' estimate are
+not used. It changes the next state of seven pair-enable registers
+(``enable_q`` of every offset with dx other than 0). The ECO stage
+(``flow/eco_edge.tcl``) finds them by simulating the base's final netlist and
+the patched synthesis on the same random patterns, builds their new cones from
+base nets where a base net already carries the value, and removes the gates
+left without load. The run records give the cells added, removed and moved.
+
 In the synthesized netlists of both revisions the bank read cycle holds one
 gate of enable logic. Each address and strobe pin is driven by its pair
 register through one inverter, which only restores the polarity of the

@@ -13,13 +13,21 @@ read_def $flow_dir/$stage.def
 
 # cells, macros and pins; the supply mesh and rails would hide them
 # Display controls need the viewer, so the picture is taken inside it.
-set picture $flow_dir/$stage.png
+# PDET_PICTURE_AREA (x1 y1 x2 y2 in um) draws that part alone, to ${stage}_area.png
+set area [expr {[info exists ::env(PDET_PICTURE_AREA)] ? $::env(PDET_PICTURE_AREA) : ""}]
+set picture $flow_dir/$stage[expr {$area eq "" ? "" : "_area"}].png
+set area_option [expr {$area eq "" ? "" : [list -area $area]}]
 gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    save_image -width 800 $picture
+    # a part is drawn without its wiring, with the ECO's cells picked out
+    if {$area ne ""} {
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name eco_* -highlight 0
+    }
+    save_image {*}$area_option -width 800 $picture
     exit
 } false

@@ -1,10 +1,6 @@
 include = ["signoff/pdet.limits.toml", "signoff/pdet-$variant.toml"]
 name = "pdet-$variant"
 
-# base revision, or eco for the edge-pair ECO revision (-D variant=eco)
-[vars]
-variant = "base"
-
 # lite_clk rises on every second clk edge, phase aligned at the ports
 related_clocks = [["clk", "lite_clk"]]
 
@@ -92,3 +88,7 @@ reason = "bits 63 to 54 of a detection beat are zero, and every detection is a p
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "pix_tkeep[0]"]
 reason = "register addresses ignore their two low bits, and tkeep bit 0 is set on every beat"
+
+# base revision, or eco for the edge-pair ECO revision (-D variant=eco)
+[vars]
+variant = "base"

@@ -18,3 +18,42 @@ pdet,setup_slack_ns,0.056983
 pdet,synth_cells,27450
 pdet,timed_endpoints,44304
 pdet,wire_length_um,857021
+pdet-base,bench_cycles,284409
+pdet-base,bench_pixel_rate_pct,100.005
+pdet-base,bench_row_stall_cycles,0
+pdet-base,bench_stream_end_ns,284409
+pdet-base,bench_stream_start_ns,27101
+pdet-base,cell_area_um2,6336
+pdet-base,core_area_um2,53739.8
+pdet-base,die_area_um2,56036.2
+pdet-base,excepted_endpoints,6437
+pdet-base,exceptions,13
+pdet-base,hold_slack_ns,0.012766
+pdet-base,max_delays_ns,3
+pdet-base,multicycles,1
+pdet-base,period_ns,1
+pdet-base,power_mw,89.4668
+pdet-base,setup_slack_ns,0.034327
+pdet-base,synth_cells,27450
+pdet-base,timed_endpoints,44304
+pdet-base,wire_length_um,854916
+pdet-eco,bench_cycles,284409
+pdet-eco,bench_pixel_rate_pct,100.005
+pdet-eco,bench_row_stall_cycles,0
+pdet-eco,bench_stream_end_ns,284409
+pdet-eco,bench_stream_start_ns,27101
+pdet-eco,cell_area_um2,6336.1
+pdet-eco,core_area_um2,53739.8
+pdet-eco,die_area_um2,56036.2
+pdet-eco,eco_cells_added_moved,15
+pdet-eco,excepted_endpoints,6437
+pdet-eco,exceptions,13
+pdet-eco,hold_slack_ns,0.012766
+pdet-eco,max_delays_ns,3
+pdet-eco,multicycles,1
+pdet-eco,period_ns,1
+pdet-eco,power_mw,89.4646
+pdet-eco,setup_slack_ns,0.034327
+pdet-eco,synth_cells,27445
+pdet-eco,timed_endpoints,44304
+pdet-eco,wire_length_um,855499

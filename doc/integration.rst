@@ -6,15 +6,15 @@ layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
 (0.63 V, 100 C), TT and FF in a functional and a scan-shift mode. The SoC
 carries two instances, one for each forward camera. What the ports do is
 given in *pdet interface*. This document gives what integration must know and
-keep. Figures are those of run r08 unless another run is named.
+keep. Figures are those of the base revision in run r09, unless another run
+is named, and the ECO revision's are given at the end.
 
 Hand-off
 --------
 
 ``make handoff`` writes each revision into a folder of its own,
 ``build/handoff/base`` for the base revision and ``build/handoff/eco`` for the
-edge-pair ECO revision, once its layout has been built. Both folders hold the
-same files.
+edge-pair ECO revision. Both folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -74,18 +74,18 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 200 MHz
-     - 311.1 / 183.6 ps
-     - 6.8 ps
+     - 322.2 / 191.9 ps
+     - 12.5 ps
    * - ``lite_clk``
      - 500 MHz, rising with every second ``clk`` rising edge
      - 200 MHz
-     - 328.9 / 191.4 ps
-     - 19.2 ps
+     - 328.9 / 193.2 ps
+     - 19.9 ps
    * - ``link_clk``
      - 800 MHz, asynchronous to the other two
      - 200 MHz
-     - 228.0 / 137.4 ps
-     - 4.9 ps
+     - 234.9 / 145.1 ps
+     - 2.9 ps
 
 Paths between ``clk`` and ``lite_clk`` are timed as synchronous. The SoC must
 deliver the two at the ports within 30 ps of each other, in either direction,
@@ -95,7 +95,8 @@ section Clocks, states. In shift mode the tester drives the three clock ports
 from one 200 MHz source.
 
 The insertion delays are the mean clock arrival at the registers behind the
-ports, measured by the project's own clock report. A top-level tree that
+ports, and the spread is the largest distance of one of them from that mean,
+both as sign-off's clock check measures them. A top-level tree that
 balances its registers against the block's must count them.
 
 Resets
@@ -189,23 +190,24 @@ own extraction. At FF, the corner that sets the hold margin, sign-off gives:
    * - paths
      - worst hold slack at FF
      - where
-   * - input ports to registers
-     - 7.8 ps
-     - ``link_in_data[139]``
+   * - every path of the functional mode
+     - 12.8 ps
+     - a scan-input hop inside ``g_bank[5]``, which the functional mode
+       times too
    * - registers to output ports
-     - 50.1 ps
+     - 50.9 ps
      - ``link_out_data[215]``
-   * - inside the block, functional mode
-     - 11.6 ps
-     - ``u_stream_in`` beat registers
-   * - inside the block, shift mode
-     - 11.6 ps
-     - ``u_stream_in`` beat registers
+   * - every path of the shift mode
+     - 12.8 ps
+     - the same scan hop
 
-The top has 7.8 ps for its own clock skew to the link inputs beyond the
-block's 8 ps hold uncertainty. Sign-off's extraction reads up to 5 ps less
-hold on the link inputs than the flow's own, which the 12 ps allows for. At TT
-the worst hold is 16.7 ps and at SS 31.3 ps.
+Input ports are among the paths of the first row, so they keep at least
+12.8 ps. On the flow's own extraction the link inputs keep 20.0 ps and the
+stream and configuration inputs 27.7 ps (``make hold-report``). In r08
+sign-off's extraction read up to 5 ps less on the link inputs than the flow's.
+The top therefore has at least 12.8 ps for its own clock skew to the inputs
+beyond the block's 8 ps hold uncertainty. At TT the worst hold is 22.4 ps and
+at SS 37.6 ps.
 
 Pins and layers
 ---------------
@@ -251,7 +253,7 @@ between them, so each net has a strap every 21.6 um. The first VSS strap lies
 6.76 um from the west edge of the die and the first VDD strap 9.96 um from it.
 The top grid must reach every strap.
 
-On the workload the block takes 90.26 mW at SS, about 73 mW of it the SRAMs'
+On the workload the block takes 89.47 mW at SS, 73.2 mW of it the SRAMs'
 stated power. Sign-off's static drop, fed at the M9 straps, is:
 
 .. list-table::
@@ -305,7 +307,7 @@ matches nothing, on an ideal clock, on a port with neither a delay nor a
 bound, on an unconstrained endpoint of the functional mode and on a failing
 path. ``make handoff`` first runs it on a copy that names a missing register,
 which must fail. Fill and tap cells have no Liberty view and link as empty
-boxes. On the r08 layout the worst slack of each mode and corner reads:
+boxes. On the r09 layout the worst slack of each mode and corner reads:
 
 .. list-table::
    :header-rows: 1
@@ -314,49 +316,64 @@ boxes. On the r08 layout the worst slack of each mode and corner reads:
      - sign-off (ps)
      - hand-off files (ps)
    * - setup, functional, SS / TT / FF
-     - 57.0 / 204.3 / 266.6
-     - 50.9 / 203.8 / 267.0
+     - 34.3 / 176.8 / 250.8
+     - 26.6 / 175.4 / 249.8
    * - hold, functional, SS / TT / FF
-     - 31.3 / 16.7 / 7.8
-     - 31.5 / 20.3 / 11.8
+     - 37.6 / 22.4 / 12.8
+     - 37.9 / 22.6 / 13.0
    * - setup, shift, SS / TT / FF
-     - 2,175.5 / 2,240.4 / 2,274.1
-     - 2,176.0 / 2,240.7 / 2,274.0
+     - 2,170.4 / 2,235.4 / 2,270.0
+     - 2,172.3 / 2,236.9 / 2,271.2
    * - hold, shift, SS / TT / FF
-     - 31.3 / 19.1 / 11.6
-     - 31.5 / 20.3 / 12.1
+     - 37.6 / 22.4 / 12.8
+     - 37.9 / 22.6 / 13.0
 
 The differences come from the parasitics. ``pdet.spef`` is the layout tool's
-extraction, which gives 4.6 % more net capacitance than sign-off's own
-extraction of the same layout, so the worst setup at SS reads 6 ps lower. On
-sign-off's extraction the hand-off constraints give sign-off's figures within
-1.2 ps on every path inside the block. On the ports the single reference
-register moves the figures by up to 4 ps, and the worst hold at FF, on the
-link inputs, becomes 6.1 ps against sign-off's 7.8 ps. With ``pdet.spef`` that
-hold reads 11.8 ps, so sign-off's 7.8 ps is the margin to budget with.
+extraction, which gave 4.6 % more net capacitance than sign-off's own
+extraction on the r08 layout, so the worst setup at SS reads 7.7 ps lower
+here. On the r08 layout, where the comparison was made in full, the hand-off
+constraints on sign-off's extraction gave sign-off's figures within 1.2 ps on
+every path inside the block. On the ports the single reference register moved
+the figures by up to 4 ps, and the worst link-input hold at FF read 6.1 ps
+against sign-off's 7.8 ps, so a top should budget with the lower of the two.
 
 Note that timers differ in which clock arrival at the reference register
-they take for a hold check at an output. With the same files the worst output
-hold at FF reads 52 ps in a standalone OpenSTA and 43 ps in the layout tool,
-against sign-off's 50.1 ps.
+they take for a hold check at an output. With the same files of the r08
+layout the worst output hold at FF read 52 ps in a standalone OpenSTA and
+43 ps in the layout tool, against sign-off's 50.1 ps.
 
 ECO revision
 ------------
 
-The ECO revision keeps ports, pins, pin order, outline and clock tree, and
-its macros and grid are those of the base revision. Its views replace the
-base revision's without a change at the top. Its measured figures are:
+The ECO revision (run r10) keeps ports, pins, pin order, outline and clock
+tree, and its macros and grid are those of the base revision, as sign-off's
+frozen check confirms. Its views replace the base revision's without a
+change at the top. It differs in 15 gates of the pair-enable logic, which add
+no clock sink and no scan flop. Its figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ECO revision
+     - base revision (r09)
+     - ECO revision (r10)
    * - setup, functional, SS / TT / FF
-     - ``TBD-ECO``
-   * - worst hold at FF: inputs, outputs, inside
-     - ``TBD-ECO``
+     - 34.3 / 176.8 / 250.8 ps
+     - 34.3 / 176.6 / 250.8 ps
+   * - worst hold at FF, functional mode and outputs
+     - 12.8 ps, 50.9 ps
+     - 12.8 ps, 50.9 ps
+   * - insertion delay at SS: clk, lite_clk, link_clk
+     - 322.2, 328.9, 234.9 ps
+     - 322.3, 328.9, 234.9 ps
    * - static drop, VDD / VSS
-     - ``TBD-ECO``
+     - 1.466 % / 1.081 %
+     - 1.466 % / 1.081 %
    * - power at SS on the workload
-     - ``TBD-ECO``
+     - 89.47 mW
+     - 89.46 mW
+
+The two revisions are therefore interchangeable at the ports, and a top
+closed with one holds with the other within these figures. The hand-off
+folders ``build/handoff/base`` and ``build/handoff/eco`` hold the same files
+for each.

@@ -988,8 +988,11 @@ workload's rows, the number of cycles by which the span from a row's first
 accepted beat to its last exceeds 8 cycles per beat after the first. Both are
 measured at the ports.
 
-The design has been taken through routing, extraction and the whole
-sign-off run (run r07), and every check passed. The latencies and flop counts
+Both revisions have been taken through routing, extraction and the whole
+sign-off run from one clean build (runs r09 and r10), and every check passed.
+The three mutants of the gradient unit that the mutant check leaves alive
+change only macro bytes and accesses that no legal stream reads back, which
+``tests/gradient_proof`` proves. The latencies and flop counts
 above are measured, and the outline comes from the floorplan report. The
 budgets in this document remain the plan's estimates, and the run records give
 the measured figures. Beside the sign-off run, the project's own checks cover

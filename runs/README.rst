@@ -95,5 +95,26 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,873.6 (final, with taps)
 
-``pdet_place.png`` is the placed layout of r07 and ``pdet_route.png`` its
-routed layout.
+   * - `r09 <r09_hold_causes.rst>`_
+     - afc583c, clean build
+     - whole sign-off of the base revision, recorded
+     - +34.3 func SS setup
+     - 0
+     - +12.8 ps func FF, +12.8 ps shift
+     - 5 after repair
+     - 0 router; deck DRC pass
+     - 6,336.0 (final, with taps)
+
+   * - `r10 <r10_eco_edge_pairs.rst>`_
+     - afc583c, the same build
+     - ECO revision, whole sign-off, recorded
+     - +34.3 func SS setup
+     - 0
+     - +12.8 ps func FF, +12.8 ps shift
+     - incremental
+     - 0 router; deck DRC pass
+     - 6,336.1 (final, with taps)
+
+``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
+layout of the base revision in r09, and ``pdet_eco_area.png`` the part of the
+ECO revision's layout that r10 edited.

@@ -177,4 +177,24 @@ build, with standalone constraints for each mode read back with the hand-off
 files alone (``build/handoff/eco/pdet_timing.txt``): the ECO's worst setup at
 SS reads 26.6 ps and worst hold at FF 13.0 ps, as the base's do.
 
-RELEASE_SECTION
+Release
+-------
+
+With the record of the two runs committed (commit 90be98a), both revisions
+were run again with ``--release`` on the same build, from a checkout that
+stands beside the lock, so that the lock and the record are judged too. The
+two runs went side by side with 7 cores each, in 28 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pdet-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 348 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pdet-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is release 1.0, tagged ``v1.0``. Nothing is pending. Open, and written
+down: every figure that rests on the SRAMs' typical-only views is an
+estimate, and 108 and 110 compare points of the ``rtl`` check rest on random
+cycles (r09).

@@ -63,7 +63,7 @@ are estimates.
 
 Both revisions are signed off: the whole sign-off run gives SIGNOFF PASS on
 each, from one clean build, and the project's own checks pass on each. The
-release run (`signoff run --release`) passes on both (RELEASE_LINE). The RTL
+release run (`signoff run --release`) passes on both, on the same build at commit 90be98a with its record (29 checks for the base revision and 30 for the ECO revision, lock and record included). The RTL
 of the base revision is frozen at commit 6212fed, with the outline above, as
 `doc/specification.rst` (section RTL freeze) records, and the ECO revision's
 change is the patch in `eco/`. No item is pending.

@@ -241,7 +241,10 @@ bit order and alternates between two layers.
      - 17
      - M5, M7
 
-``pdet_pins.txt`` gives the exact place of every pin. The pin order is the
+``pdet_pins.txt`` gives the exact place of every signal pin. It lists
+``VDD`` and ``VSS`` once each, as east M9 pins at the place of their first
+shape, which is a fault of the file; the supply straps are those of
+``pdet.lef`` and of the Power section below. The pin order is the
 block's own and does not change between revisions.
 
 Power

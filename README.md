@@ -45,7 +45,7 @@ are estimates.
 | SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets | 14 |
 | SLVT share | at most 35 % of cells | 6.0 % of 39,030 (flow/check_targets.py) | 6.0 % of 39,030 |
 | outline | 3:2, 52 % starting utilization, die 56,030 to 56,040 um2 | core 283.932 x 189.270 um, die 288.252 x 194.400 um (56,036 um2), 51.96 % | the same, frozen |
-| global route | no overflow | 5 tracks after repair | incremental on the touched nets, no new congestion marker |
+| global route | no overflow before detailed routing | 5 tracks on 5 gcell edges after repair, which detailed routing cleared | incremental on the touched nets, no new congestion marker |
 | router DRC | clean | 0 markers | 0 markers |
 | slew and capacitance | within limits | 0 over, worst 289.3 ps of 320 at SS | 0 over, worst 289.3 ps of 320 |
 | DRC, LVS | clean | pass (SRAMs as black boxes, no SRAM layout on this machine) | pass (SRAMs as black boxes) |

@@ -243,7 +243,7 @@ bit order and alternates between two layers.
 
 ``pdet_pins.txt`` gives the exact place of every signal pin. It lists
 ``VDD`` and ``VSS`` once each, as east M9 pins at the place of their first
-shape, which is a fault of the file; the supply straps are those of
+shape. That is a fault of the file. The supply straps are those of
 ``pdet.lef`` and of the Power section below. The pin order is the
 block's own and does not change between revisions.
 

@@ -90,7 +90,7 @@ the threshold-share check, the equivalence proof of the placed netlist,
 sign-off's early run on the placed DEF, the scan shift simulation through all
 eight chains and the four-state reset check. Each project check runs first on
 its own bad case and must fail there. CI took 13.5 minutes in a dry run from
-a clean clone with an empty HOME.
+a clean clone with an empty HOME, and 17 minutes beside two sign-off runs.
 
 `make place` stops after placement, and `make picture` draws the layout.
 `make signoff` rebuilds both revisions to the GDS and the hand-off views, in

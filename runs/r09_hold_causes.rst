@@ -259,6 +259,23 @@ and ``tools/equiv.py`` on the routed one, EQUIVALENT).
 Sign-off of the clean build
 ---------------------------
 
+A first clean build, from a fresh clone at commit 49f5549, built both
+revisions identically (the same ``final.def`` hashes as below) but failed its
+sign-off, on two faults of the configuration and the Makefile. Asked for
+``--record`` and ``--release`` together, sign-off refused with "CI and
+releases compare figures with the record; write it in a run of your own".
+Run again with ``--record`` alone, the base revision failed ``crossings``::
+
+    FAIL  crossings    4 of 5 items passed, 126 s
+        fail unlisted/func: 3065 crossings with no [[crossing]] entry: u_config.acknowledge (clk) to u_config.state[2] (lite_clk), ...
+        note: if clk and lite_clk keep a fixed phase, say so: related_clocks = [["clk", "lite_clk"]]
+
+The key ``related_clocks`` had come to stand after the new ``[vars]`` table of
+``signoff/pdet.toml``, so TOML read it as an entry of that table. It now
+stands before the table (commit afc583c), and ``crossings`` passed on the same
+layout in a run of its own (5 of 5) before the build was repeated. That run
+was stopped there, and the whole build was made again from a new clone.
+
 A fresh clone at commit afc583c with an empty build folder ran
 ``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` in 66 minutes: 13 to
 build both revisions to GDS and hand-off views, with the ECO's equivalence

@@ -74,7 +74,10 @@ compare points of the RTL match rest on random cycles (one adder tree, whose
 synthesized netlist the equivalence tool proves); the three surviving
 mutants of the gradient unit are proved harmless by the project's own proof,
 which the mutant check cannot read; the delay cells cost setup at SS, so the
-worst setup margin fell from +57.0 to +34.3 ps.
+worst setup margin fell from +57.0 ps (r08) to +34.3 ps (r09); the hand-off
+pin order file lists VDD and VSS once each as east M9 pins (r09, written down
+in `doc/integration.rst`). The first clean build of this release failed its
+sign-off on a configuration fault, and r09 records it.
 
 ## Building and testing
 
@@ -89,8 +92,9 @@ synthesis, the layout flow through placement, the floorplan and scan check,
 the threshold-share check, the equivalence proof of the placed netlist,
 sign-off's early run on the placed DEF, the scan shift simulation through all
 eight chains and the four-state reset check. Each project check runs first on
-its own bad case and must fail there. CI took 13.5 minutes in a dry run from
-a clean clone with an empty HOME, and 17 minutes beside two sign-off runs.
+its own bad case and must fail there. CI passed in dry runs from a clean clone with an empty HOME: 13.5 minutes
+at commit 8c19185, and 17 minutes at commit 887fd67 beside two sign-off runs
+(the last change to `.ci/run` or `make test` is older than both).
 
 `make place` stops after placement, and `make picture` draws the layout.
 `make signoff` rebuilds both revisions to the GDS and the hand-off views, in

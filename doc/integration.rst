@@ -37,8 +37,10 @@ edge-pair ECO revision. Both folders hold the same files.
    * - ``pdet_func.sdc``, ``pdet_shift.sdc``
      - constraints of the two modes, written from the final layout
    * - ``pdet_pins.txt``
-     - pin order. One line for each port with its edge, layer and position,
-       in order along each edge.
+     - pin order. One line for each signal pin with its edge, layer and
+       position, in order along each edge, then one line for each M9 supply
+       strap with its net and extent. ``make handoff`` checks it against
+       ``pdet.lef``.
    * - ``pdet_timing.txt``
      - worst setup and hold of each clock, mode and corner, from the
        hand-off files read back alone
@@ -241,11 +243,9 @@ bit order and alternates between two layers.
      - 17
      - M5, M7
 
-``pdet_pins.txt`` gives the exact place of every signal pin. It lists
-``VDD`` and ``VSS`` once each, as east M9 pins at the place of their first
-shape. That is a fault of the file. The supply straps are those of
-``pdet.lef`` and of the Power section below. The pin order is the
-block's own and does not change between revisions.
+``pdet_pins.txt`` gives the exact place of every signal pin and the extent of
+every supply strap, as ``pdet.lef`` has them. The pin order is the block's
+own and does not change between revisions.
 
 Power
 -----

@@ -289,11 +289,12 @@ which the hold and path reports above were made. The base run gave::
     PASS  mutants      2 of 2 items passed, 1423 s
     PASS  drc          3 of 3 items passed, 1445 s
     PASS  goals        4 of 4 items passed, 0 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, nothing compared)
     SIGNOFF PASS pdet-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone stood outside the project's usual place, so ``lock`` had nothing to
-compare there. ``record`` is not judged in a run that records. Both are
+The line for ``lock`` is given here in short. The clone stood apart from the
+locked copy of the limits and testbench, so ``lock`` had nothing to compare
+there. ``record`` is not judged in a run that records. Both are
 judged in the release run of the same build (r10). The die-area goal reads
 56,036 um2 against 56,030 to 56,040.
 

@@ -5,7 +5,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
 
 BUILD ?= build
 THREADS ?= 8
@@ -21,6 +20,10 @@ include tools/pdet.mk
 .DEFAULT_GOAL := all
 
 # checksums
+# No target may be marked secondary. GNU make then takes the checksum files for
+# intermediate, and a missing target, such as a report that only the own checks
+# write, has every stage above it rebuilt, since a checksum's FORCE prerequisite
+# always counts as changed.
 SUMS := $(BUILD)/sums
 sum = $(patsubst %,$(SUMS)/%.sum,$(1))
 

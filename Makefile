@@ -15,6 +15,10 @@ RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.j
 SDC_FUNC := constraints/pdet_func.sdc
 SDC_SHIFT := constraints/pdet_shift.sdc
 
+# speed grade in MHz, which the constraints and the flow's settings read
+GRADE ?= 1000
+export PDET_GRADE := $(GRADE)
+
 include tools/pdet.mk
 
 .DEFAULT_GOAL := all
@@ -122,7 +126,7 @@ $(FLOW_DIR)/5_place.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/5_place.def)
 # floorplan and scan targets, with the check's own bad case first
 check-floorplan: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --selftest
-	$(PYTHON) flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/5_place.def
 
 # targets that sign-off does not measure, with the check's own bad cases first
 check-targets: $(FLOW_DIR)/5_place.def
@@ -149,7 +153,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/pdet.toml --early $(FLOW_DIR)/5_place.def --out $(BUILD)/signoff-early
 
 # what CI runs
-test: model cases-check bench gradient-proof eco-bench eco-bench-selftest place check-floorplan check-targets equiv early scan-sim xprop
+test: model cases-check bench gradient-proof eco-bench eco-bench-selftest place check-floorplan check-targets equiv early scan-sim xprop grade-early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -186,7 +190,7 @@ signoff: handoff eco-equiv
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
 own-checks: $(FLOW_DIR)/final.def
-	$(PYTHON) flow/check_floorplan.py --placed $(FLOW_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/final.def
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def
 	$(MAKE) check-clocks scan-sim xprop
 

@@ -1,8 +1,22 @@
+# speed grades
+# PDET_GRADE picks the core clock in MHz, 1000 for the base revision when it is
+# unset. The core and AXI4-Lite periods and the stream and configuration port
+# budgets are set here and nowhere else; every other figure is the same in both.
+set grade [expr {[info exists ::env(PDET_GRADE)] ? $::env(PDET_GRADE) : 1000}]
+set grades {
+    1000 {clk 1000 lite_clk 2000 stream_in 450 stream_out 400 config 900}
+    1100 {clk 909 lite_clk 1818 stream_in 410 stream_out 365 config 820}
+}
+if {![dict exists $grades $grade]} {
+    error "no speed grade $grade"
+}
+set budget [dict get $grades $grade]
+
 # clocks
 # lite_clk rises on every second clk edge and is phase aligned with it, so paths between the two are timed.
 # link_clk is asynchronous, but the link uses no other clock, so no group is needed to separate it.
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name lite_clk -period 2000 [get_ports lite_clk]
+create_clock -name clk -period [dict get $budget clk] [get_ports clk]
+create_clock -name lite_clk -period [dict get $budget lite_clk] [get_ports lite_clk]
 create_clock -name link_clk -period 1250 [get_ports link_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -44,18 +58,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set stream_inputs [get_ports -filter "direction == input" {pix_* det_*}]
 set stream_outputs [get_ports -filter "direction == output" {pix_* det_*}]
-set_input_delay {*}$core -max 450 $stream_inputs
+set_input_delay {*}$core -max [dict get $budget stream_in] $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 400 $stream_outputs
+set_output_delay {*}$core -max [dict get $budget stream_out] $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # configuration port
 set lite [at_mean_arrival lite_clk]
 set config_inputs [get_ports -filter "direction == input" cfg_*]
 set config_outputs [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$lite -max 900 $config_inputs
+set_input_delay {*}$lite -max [dict get $budget config] $config_inputs
 set_input_delay {*}$lite -min 0 $config_inputs
-set_output_delay {*}$lite -max 900 $config_outputs
+set_output_delay {*}$lite -max [dict get $budget config] $config_outputs
 set_output_delay {*}$lite -min 0 $config_outputs
 
 # staging register into the macros' write data
@@ -80,11 +94,11 @@ set_output_delay {*}$link -min 0 $link_outputs
 
 # resets
 # rst_n is asynchronous and reaches only its two-flop synchronizer, so it is bounded to one clk period instead of timed
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [dict get $budget clk] -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer takes either value at any edge, so the asynchronous reset has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # lite_rst_n is asynchronous and reaches only its synchronizer on lite_clk, so it is bounded to one lite_clk period
-set_max_delay 2000 -ignore_clock_latency -from [get_ports lite_rst_n]
+set_max_delay [dict get $budget lite_clk] -ignore_clock_latency -from [get_ports lite_rst_n]
 # the synchronizer takes either value at any edge, so the asynchronous reset has no hold requirement
 set_false_path -hold -from [get_ports lite_rst_n]
 

@@ -1,0 +1,31 @@
+# 1.1 GHz speed grade of the base revision
+# The grade runs the base revision's rules in a build folder of its own, with
+# GRADE picking its constraints and flow settings. make grade-TARGET makes
+# TARGET there, such as grade-place or grade-gds.
+GRADE_BUILD := $(BUILD)/pdet_1100
+GRADE_LIMITS := signoff/pdet_1100.limits.toml
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE=1100
+
+.PHONY: grade-early grade-handoff grade-signoff grade-own-checks
+
+grade-%:
+	$(GRADE_MAKE) $*
+
+# the grade's clock periods for its bench and power
+$(GRADE_BUILD)/design.json: $(call sum,design.json flow/grade_design.py $(GRADE_LIMITS))
+	$(PYTHON) flow/grade_design.py design.json $(GRADE_LIMITS) $@
+
+# constraints and taps on the grade's placed design
+grade-early: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) place
+	signoff run signoff/pdet_1100.toml --early $(GRADE_BUILD)/flow/5_place.def --out $(BUILD)/signoff-early-1100
+
+# hand-off views in a folder of their own
+grade-handoff:
+	$(GRADE_MAKE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME_base=pdet_1100 handoff-base
+
+grade-signoff: grade-handoff $(GRADE_BUILD)/design.json
+	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
+
+grade-own-checks:
+	$(GRADE_MAKE) own-checks

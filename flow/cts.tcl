@@ -242,7 +242,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold at both corners
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin_cts
 repair_hold 10
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_cts.rpt

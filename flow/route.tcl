@@ -47,8 +47,8 @@ timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 # Slew comes first: setup repair leaves long buffered wires that the routes
 # slow down past the libraries' limit.
 global_route -start_incremental
-repair_design_scan 0
-repair_timing -setup -setup_margin 5
+repair_design_scan 0 $slew_margin_route
+repair_timing -setup -setup_margin $setup_margin_route
 repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

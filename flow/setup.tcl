@@ -34,13 +34,30 @@ proc repair_hold {margin} {
     set buffers [get_lib_cells {*/BUF*}]
     set_dont_use $buffers
     unset_dont_use [get_lib_cells $::delay_cells]
-    repair_timing -hold -hold_margin $margin
+    if {$::hold_setup_margin eq ""} {
+        repair_timing -hold -hold_margin $margin
+    } else {
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    }
     unset_dont_use $buffers
     set_dont_use [get_lib_cells $::delay_cells]
 }
 
 # flops take the leftmost threshold, and so do the cells the flow adds itself
 set flop_vt L
+
+# repair settings of the speed grade
+# PDET_GRADE names the grade in MHz. The base revision (1000) keeps the values
+# below; another grade sets its own in flow/grade_GRADE.tcl. An empty margin
+# leaves the option off, so the base revision's commands stay as they were.
+set grade [expr {[info exists ::env(PDET_GRADE)] ? $::env(PDET_GRADE) : 1000}]
+set setup_margin_cts 10
+set setup_margin_route 5
+set hold_setup_margin ""
+set slew_margin_route ""
+if {$grade != 1000} {
+    source [file join [file dirname [info script]] grade_$grade.tcl]
+}
 
 proc read_libraries {} {
     foreach tag $::vt_tags {
@@ -164,8 +181,12 @@ proc timing_summary {file clocks corners} {
 # The constraints hold scan_en constant, which takes its net out of slew and
 # load repair, so the constant is lifted while repair buffers its 9,000 loads
 # and then put back at the mode's value.
-proc repair_design_scan {value} {
+proc repair_design_scan {value {slew_margin ""}} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    if {$slew_margin eq ""} {
+        repair_design
+    } else {
+        repair_design -slew_margin $slew_margin
+    }
     set_case_analysis $value [get_ports scan_en]
 }

@@ -90,44 +90,48 @@ if {!$repaired} {
     exit
 }
 
-# legalize the changed cells
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# legalize the changed cells, then route every net on a new, resized or moved
+# cell again; returns the counts of both
+proc legalize_and_route {masters drc_report} {
+    set changed {}
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
         }
-    } else {
-        lappend changed $inst
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
-# the wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    list [llength $changed] [dict size $touched]
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts $record "[llength $changed] cells added or resized, [dict size $touched] nets routed again"
+lassign [legalize_and_route $masters $reports/eco_drc.rpt] changed_count touched_count
+puts $record "$changed_count cells added or resized, $touched_count nets routed again"
 
 filler_placement [concat {*}[lmap tag $vt_tags {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 check_placement -verbose -report_file_name $reports/placement_eco.rpt
@@ -149,5 +153,37 @@ puts $record "router violations $violations"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 read_spef $flow_dir/final.spef
-puts $record "shift after: [violations]"
+set found [violations]
+puts $record "shift after: $found"
+
+# slew and load once more on the extracted wires
+# A delay cell that hold repair puts on a scan hop can end up driving a longer
+# route than its estimate, so a slew or load limit that the new wires break is
+# repaired in a second round, and its nets are routed again.
+if {[dict get $found slew] || [dict get $found load]} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design_scan $scan_value
+    lassign [legalize_and_route $masters $reports/eco_drc_second.rpt] changed_count touched_count
+    puts $record "second round: $changed_count cells added or resized, $touched_count nets routed again"
+
+    filler_placement [concat {*}[lmap tag $vt_tags {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
+    check_placement -verbose -report_file_name $reports/placement_eco.rpt
+    global_connect
+    write_db $flow_dir/final.odb
+    write_def $flow_dir/final.def
+    write_verilog $flow_dir/final.v
+
+    set handle [open $reports/eco_drc_second.rpt]
+    puts $record "router violations after the second round [regexp -all -line {^violation type} [read $handle]]"
+    close $handle
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/final.spef
+    read_spef $flow_dir/final.spef
+    puts $record "shift after the second round: [violations]"
+}
 close $record

@@ -260,6 +260,28 @@ foreach {kind delay scene corner} {setup max slow SS hold min fast FF} {
         "" slack edges skew CRPR SRAM cell wire $kind uncert port sum levels um start end] {*}$rows] \n]
 }
 
+# hold delay cells on setup-critical paths
+# Each delay cell is taken with the worst setup slack at SS of the paths
+# through it, since a delay cell on a path short of setup costs it about
+# 87 ps there.
+set delay_rows {}
+foreach inst [get_cells -filter "ref_name =~ HB*"] {
+    set slack [get_property [get_pins [get_full_name $inst]/Y] slack_max]
+    if {$slack eq "" || ![string is double $slack]} {
+        error "no setup slack through [get_full_name $inst]"
+    }
+    lappend delay_rows [list $slack [get_full_name $inst] [get_property $inst ref_name]]
+}
+set delay_rows [lsort -real -index 0 $delay_rows]
+set delay_lines [list "hold delay cells by the worst setup slack through them at SS: [llength $delay_rows] cells"]
+foreach limit {50 100} {
+    set below [llength [lmap row $delay_rows {if {[lindex $row 0] >= $limit} continue; set row}]]
+    lappend delay_lines [format "  below %3d ps: %d" $limit $below]
+}
+foreach row [lrange $delay_rows 0 4] {
+    lappend delay_lines [format "  %8.1f  %s (%s)" {*}$row]
+}
+
 set handle [open $report w]
 puts $handle "worst paths of final.odb with final.spef, functional mode, worst path of each bus (ps)"
 puts $handle "skew: capture clock arrival less launch clock arrival; CRPR: pessimism removed;"
@@ -268,9 +290,11 @@ puts $handle "SRAM access excluded; um: Manhattan distance from the start pin to
 puts $handle ""
 puts $handle [join $tables \n\n]
 puts $handle ""
+puts $handle [join $delay_lines \n]
+puts $handle ""
 puts $handle $reports
 close $handle
 
 set handle [open $report]
-puts [join [lrange [split [read $handle] \n] 0 18] \n]
+puts [join [lrange [split [read $handle] \n] 0 27] \n]
 close $handle

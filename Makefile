@@ -178,15 +178,16 @@ CORNERS = SS TT FF
 $(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_CORNER=$* && $(call PNR,flow/views.tcl)
 
-# the whole sign-off of both revisions and the project's own checks on each
-# SIGNOFF_FLAGS may add --record or --release.
+# the whole sign-off of both revisions and of the speed grade, and the project's
+# own checks on each; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 ECO_FLOW = $(BUILD)/eco/flow
 
 signoff: handoff eco-equiv
 	signoff run signoff/pdet.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-base
 	signoff run signoff/pdet.toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-eco
-	$(MAKE) own-checks own-checks-eco
+	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
+	$(MAKE) own-checks own-checks-eco grade-own-checks
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
 own-checks: $(FLOW_DIR)/final.def

@@ -21,11 +21,20 @@ grade-early: $(GRADE_BUILD)/design.json
 	signoff run signoff/pdet_1100.toml --early $(GRADE_BUILD)/flow/5_place.def --out $(BUILD)/signoff-early-1100
 
 # hand-off views in a folder of their own
-grade-handoff:
+# The grade takes the base revision's place at the top, so its pin order is
+# also held to the base revision's LEF.
+grade-handoff: handoff-base
 	$(GRADE_MAKE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME_base=pdet_1100 handoff-base
+	$(PYTHON) flow/check_pin_order.py $(HANDOFF_DIR)/pdet_1100/pdet_pins.txt $(HANDOFF_DIR)/base/pdet.lef
 
 grade-signoff: grade-handoff $(GRADE_BUILD)/design.json
 	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
 
 grade-own-checks:
 	$(GRADE_MAKE) own-checks
+
+# make handoff and make signoff take the grade in too
+ifeq ($(GRADE),1000)
+handoff: grade-handoff
+signoff: grade-handoff $(GRADE_BUILD)/design.json
+endif

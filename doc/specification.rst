@@ -975,9 +975,11 @@ Sign-off
 There is one level, ``pdet``, configured in ``signoff/pdet.toml``, which
 includes the locked ``signoff/pdet.limits.toml``. Its modes are ``func`` and
 ``shift``. The ECO revision is the variant ``eco`` of the same
-configuration, with a ``[frozen]`` table and the ECO's own goals. Because the
-block is one flat level, the check of timing across a hierarchy does not
-apply.
+configuration, with a ``[frozen]`` table and the ECO's own goals. The
+1.1 GHz speed grade has a configuration of its own (section Speed grade at
+1.1 GHz), and the entries that all of them share stand in
+``signoff/common.toml``. Because the block is one flat level, the check of
+timing across a hierarchy does not apply.
 
 The bench's run ``workload`` streams the 1920 x 72 level and a four-level
 pyramid with the source offering a beat in every cycle and ``det_tready``
@@ -1038,3 +1040,109 @@ case streams levels 32 and 1920 pixels wide with heavy weights on their edge
 cells, so that a single pair clamped where it should be skipped, or skipped
 where its partner lies inside the level, changes a detection. The base RTL
 fails this run.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The base revision is also delivered as a speed grade at 1.1 GHz, with the
+sign-off configuration ``signoff/pdet_1100.toml`` (named ``pdet_1100``), which
+includes the locked ``signoff/pdet_1100.limits.toml``. The grade is built
+from the frozen RTL on the frozen outline, with the base revision's
+floorplan, pin order, power grid, clock structure and scan plan, so it takes
+the base revision's place in the SoC floorplan with no change at the top. It
+still takes one pixel per cycle, so it carries 1.1 times the base revision's
+pixel rate. Modes, clock names and port prefixes are those of ``pdet``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - 1.1 GHz grade
+   * - ``clk`` period, functional mode
+     - 1.000 ns
+     - 0.909 ns
+   * - ``lite_clk`` period, functional mode
+     - 2.000 ns
+     - 1.818 ns, rising on every second ``clk`` edge
+   * - ``link_clk`` period
+     - 1.250 ns
+     - 1.250 ns
+   * - uncertainty, setup / hold
+     - 30, 60 and 40 / 8 ps
+     - the same
+   * - ``pix_*`` and ``det_*``, input / output delay
+     - 450 / 400 ps
+     - 410 / 365 ps
+   * - ``cfg_*``, input / output delay
+     - 900 / 900 ps
+     - 820 / 820 ps
+   * - ``link_in_*`` / ``link_out_*``
+     - 550 / 600 ps
+     - the same
+   * - shift mode
+     - 5.0 ns on every clock, scan ports 2.0 ns
+     - the same
+   * - macro power at SS
+     - 3, 2, 1.5 and 1 mW, 33.5 mW in all
+     - 3.3, 2.2, 1.65 and 1.1 mW, 36.85 mW in all
+
+The stream ports keep 45 % and 40 % of the core period, and the AXI4-Lite
+port 45 % of its own, rounded up to 5 ps. Macro power scales with the clock.
+The functional constraints take both periods and these budgets from one
+table, which the environment variable ``PDET_GRADE`` (1000 or 1100) selects,
+so the two grades share every other line.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Every path loses 91 ps of its cycle, and hold checks do not change. With the
+terms of the Budgets section:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - terms (ps)
+     - slack (ps)
+   * - setup, pair register to bank pins, SS
+     - 909 - d 80 - setup 55 - uncertainty 30 - OCV 10 - clock to output
+       78 - wire 15
+     - 641
+   * - setup, bank to capture register, SS
+     - 909 + d 80 - access 240 - AND gate 40 - wire 10 - OCV 15 - setup 20
+       - uncertainty 30
+     - 634
+   * - pixel inputs to the first register
+     - 909 - input 410 - uncertainty 30
+     - 469
+   * - last register to the detection outputs
+     - 909 - output 365 - uncertainty 30
+     - 514
+   * - AXI4-Lite, each way
+     - 1,818 - 820 - uncertainty 60
+     - 938
+   * - a ``clk`` register into an AXI4-Lite output
+     - 1,818 - 820 - 909 - uncertainty 60
+     - 29
+
+The AXI4-Lite outputs therefore stay on ``lite_clk`` registers. The link is
+unchanged. Placed timing at SS is held within 5 % of the period (45 ps)
+before routing, and the registers on port paths within 45.5 ps of their
+clock's mean arrival. Static drop stays at most 2 % per rail with the
+scaled macro power.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is synthesized again at its own period with the base revision's
+script, and the layout stages run in a build folder of their own
+(``make grade-TARGET``) with the base revision's scripts. The settings in
+which the grade differs stand in ``flow/grade_1100.tcl``. Hold repair keeps
+20 ps of setup slack in hand, so that delay cells stay off paths that are
+short of setup, electrical repair keeps 10 % of each slew limit in hand on
+the global routes, and setup is repaired to 30 ps at the clock tree and to
+15 ps on the global routes. The base revision's layouts are unchanged by
+these settings. The run records give the measured figures, and the grade
+needs no change to the RTL.

@@ -115,6 +115,16 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,336.1 (final, with taps)
 
+   * - `r14 <r14_release_1_0_1.rst>`_
+     - 3cd5fd4, clean build
+     - both revisions, release runs of sign-off, own checks
+     - +34.3 func SS setup, layouts identical to r09 and r10 by hash
+     - 0
+     - +12.8 ps func FF
+     - as r09
+     - 0 router; deck DRC pass
+     - 6,336.0 and 6,336.1 (final, with taps)
+
 ``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
 layout of the base revision in r09, and ``pdet_eco_area.png`` the part of the
 ECO revision's layout that r10 edited.

@@ -16,18 +16,29 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
 what SoC integration must know and keep is in `doc/integration.rst`.
 
-This is release 1.0, with two revisions: the base revision, which pairs a
+This is release 1.0.1, with two revisions: the base revision, which pairs a
 partner column outside the level with the edge pixel, and the edge-pair ECO
 revision (requirement 8), which skips such pairs and is made by a scripted
 ECO on the base revision's routed database.
+
+## Changes since 1.0
+
+Release 1.0.1 changes no layout: both `final.def` files are identical by
+hash to those of 1.0 (run r14). The hand-off pin order file now lists the
+signal pins and the M9 supply straps apart, and `make handoff` checks it
+against the hand-off LEF. The own checks of `make signoff` no longer build
+synthesis and the layout stages again after sign-off, because the Makefile
+marks no target as secondary. A run record no longer names a folder outside
+the repository.
 
 ## Targets and results
 
 Every figure below is from one clean build (runs r09 and r10): a fresh clone
 at commit afc583c with an empty build folder, where `make signoff` rebuilt
 both revisions to GDS and the hand-off views and ran the whole sign-off on
-each with `--record`, then the project's own checks. Later commits change
-documents and run records only. Timing is sign-off's, with extracted
+each with `--record`, then the project's own checks. The clean build of
+1.0.1 (run r14, commit 3cd5fd4) gave the same layouts by hash, SIGNOFF PASS
+in release runs on both, and the same figures. Timing is sign-off's, with extracted
 parasitics and 5 % OCV. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
@@ -63,7 +74,7 @@ are estimates.
 
 Both revisions are signed off: the whole sign-off run gives SIGNOFF PASS on
 each, from one clean build, and the project's own checks pass on each. The
-release run (`signoff run --release`) passes on both, on the same build at commit 90be98a with its record (29 checks for the base revision and 30 for the ECO revision, lock and record included). The RTL
+release run (`signoff run --release`) passes on both, on the same build at commit 90be98a with its record (29 checks for the base revision and 30 for the ECO revision, lock and record included), and again in the clean build of 1.0.1 (r14). The RTL
 of the base revision is frozen at commit 6212fed, with the outline above, as
 `doc/specification.rst` (section RTL freeze) records, and the ECO revision's
 change is the patch in `eco/`. No item is pending.
@@ -74,10 +85,9 @@ compare points of the RTL match rest on random cycles (one adder tree, whose
 synthesized netlist the equivalence tool proves); the three surviving
 mutants of the gradient unit are proved harmless by the project's own proof,
 which the mutant check cannot read; the delay cells cost setup at SS, so the
-worst setup margin fell from +57.0 ps (r08) to +34.3 ps (r09); the hand-off
-pin order file lists VDD and VSS once each as east M9 pins (r09, written down
-in `doc/integration.rst`). The first clean build of this release failed its
-sign-off on a configuration fault, and r09 records it.
+worst setup margin fell from +57.0 ps (r08) to +34.3 ps (r09). The first
+clean build of release 1.0 failed its sign-off on a configuration fault, and
+r09 records it.
 
 ## Building and testing
 

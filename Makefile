@@ -38,7 +38,7 @@ $(SUMS)/%.sum: % FORCE
 
 FORCE:
 
-.PHONY: all test model cases-check bench gradient-proof synth place picture check-floorplan check-targets check-clocks equiv early clean FORCE
+.PHONY: all test model cases-check bench gradient-proof synth place picture route-picture check-floorplan check-targets check-clocks equiv early clean FORCE
 
 all: place
 
@@ -122,6 +122,13 @@ picture: $(FLOW_DIR)/5_place.png
 
 $(FLOW_DIR)/5_place.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/5_place.def)
 	PDET_FLOW=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
+
+# the routed layout, small, as the README shows it
+route-picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/final.def)
+	PDET_FLOW=$(FLOW_DIR) PDET_PICTURE_STAGE=final PDET_PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
 
 # floorplan and scan targets, with the check's own bad case first
 check-floorplan: $(FLOW_DIR)/5_place.def

@@ -17,6 +17,7 @@ read_def $flow_dir/$stage.def
 set area [expr {[info exists ::env(PDET_PICTURE_AREA)] ? $::env(PDET_PICTURE_AREA) : ""}]
 set picture $flow_dir/$stage[expr {$area eq "" ? "" : "_area"}].png
 set area_option [expr {$area eq "" ? "" : [list -area $area]}]
+set width [expr {[info exists ::env(PDET_PICTURE_WIDTH)] ? $::env(PDET_PICTURE_WIDTH) : 800}]
 gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
@@ -28,6 +29,6 @@ gui::show {
         gui::set_display_controls "Nets/*" visible false
         select -type Inst -name eco_* -highlight 0
     }
-    save_image {*}$area_option -width 800 $picture
+    save_image {*}$area_option -width $width $picture
     exit
 } false

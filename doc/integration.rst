@@ -7,14 +7,16 @@ layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
 carries two instances, one for each forward camera. What the ports do is
 given in *pdet interface*. This document gives what integration must know and
 keep. Figures are those of the base revision in run r09, unless another run
-is named, and the ECO revision's are given at the end.
+is named, and those of the ECO revision and of the 1.1 GHz speed grade are
+given at the end.
 
 Hand-off
 --------
 
 ``make handoff`` writes each revision into a folder of its own,
-``build/handoff/base`` for the base revision and ``build/handoff/eco`` for the
-edge-pair ECO revision. Both folders hold the same files.
+``build/handoff/base`` for the base revision, ``build/handoff/eco`` for the
+edge-pair ECO revision and ``build/handoff/pdet_1100`` for the 1.1 GHz speed
+grade. The folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +382,59 @@ The two revisions are therefore interchangeable at the ports, and a top
 closed with one holds with the other within these figures. The hand-off
 folders ``build/handoff/base`` and ``build/handoff/eco`` hold the same files
 for each.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The grade ``pdet_1100`` (run r15) is the base revision's RTL laid out again
+for a 0.909 ns ``clk`` on the same outline, floorplan, pins, grid and scan
+chains. It replaces the base revision at the same place in the SoC floorplan
+with no change at the top: ``make handoff`` checks its pin order file
+against the base revision's LEF as well as its own, and every signal pin and
+supply strap stands where the base revision has it. Its views are in
+``build/handoff/pdet_1100``, with the same files as the other folders. Only
+the views of the grade may be used with it, since its netlist and parasitics
+are its own.
+
+What differs at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision (r09)
+     - 1.1 GHz grade (r15)
+   * - ``clk`` / ``lite_clk`` in the functional mode
+     - 1.0 GHz / 500 MHz
+     - 1.1 GHz (0.909 ns) / 550 MHz (1.818 ns)
+   * - ``pix_*`` and ``det_*``, input / output budget
+     - 450 / 400 ps
+     - 410 / 365 ps
+   * - ``cfg_*``, input / output budget
+     - 900 / 900 ps
+     - 820 / 820 ps
+   * - link, scan, resets, uncertainty, port skew between ``clk`` and
+       ``lite_clk``
+     - as given above
+     - the same
+   * - mean insertion delay at SS: ``clk``, ``lite_clk``, ``link_clk``
+     - 322.2, 328.9, 234.9 ps
+     - 315.2, 305.9, 249.6 ps
+   * - at FF
+     - 191.9, 193.2, 145.1 ps
+     - 186.3, 178.8, 150.8 ps
+   * - worst hold at FF inside the block, and at the outputs
+     - 12.8 ps, 50.9 ps
+     - 12.0 ps (a ``link_in_data`` input), 52.5 ps
+   * - power at SS on the workload
+     - 89.47 mW, SRAMs at 33.5 mW stated
+     - 97.72 mW, SRAMs at 36.85 mW stated
+   * - static drop at SS, VDD / VSS
+     - 1.466 % / 1.081 %
+     - 1.606 % (10.1 mV) / 1.185 % (7.5 mV)
+
+The port budgets keep the share of the cycle that the base revision's have.
+The top grid's share of the 2 % drop limit shrinks with the grade: at most
+0.394 % (2.5 mV) on VDD and 0.815 % (5.1 mV) on VSS up to the straps of each
+instance, if the SoC holds its cells to the same 2 %. ``lite_clk`` must still
+rise with every second ``clk`` rising edge.

@@ -115,6 +115,36 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,336.1 (final, with taps)
 
+   * - `r11 <r11_base_at_1100.rst>`_
+     - v1.0 layout, f1846f4 constraints
+     - the v1.0 base layout timed at 0.909 ns
+     - -64.4 func SS setup
+     - not summed
+     - +12.8 ps func FF
+     - as r09
+     - as r09
+     - 6,336.0
+
+   * - `r12 <r12_grade_first_layout.rst>`_
+     - f1846f4
+     - 1.1 GHz grade, base settings, sign-off slack, clocks, electrical
+     - +21.5 / +87.8 / +356.6 at route (flow); +7.6 worst at sign-off
+     - 0
+     - +11.9 ps func FF
+     - 5 after repair
+     - 0 router; one slew 4.4 ps over its limit
+     - not measured
+
+   * - `r13 <r13_grade_settings.rst>`_
+     - 303b3c3
+     - 1.1 GHz grade, own settings, whole sign-off
+     - +40.1 / +76.1 / +357.6 at route (flow); +37.0 worst at sign-off
+     - 0
+     - +12.0 ps func FF, +12.1 ps shift
+     - 2 after repair
+     - 0 router; deck DRC pass
+     - 6,364.2 (final, with taps)
+
    * - `r14 <r14_release_1_0_1.rst>`_
      - 3cd5fd4, clean build
      - both revisions, release runs of sign-off, own checks

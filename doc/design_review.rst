@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Findings R1 to R8 come from that review, and R9 and R10 are faults that
 the project found in its own RTL and synthesis. R11 to R14 come from a second
-reading of the plan against the requirements, after the first layout. Each was fixed in the plan or
-the design, and the specification carries the fix. Bench runs are named by
-their ``test`` setting.
+reading of the plan against the requirements, after the first layout. R15 to
+R19 come from a review of the plan's 1.1 GHz speed grade, after the grade's
+first layouts. Each was fixed in the plan or the design, and the
+specification carries the fix, unless the row gives the reason for none.
+Bench runs are named by their ``test`` setting.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,61 @@ their ``test`` setting.
        7 commits. No count is kept, and an interrupted word is loaded again
        from slot 0.
      - ``test=lite_reset``
+   * - R15
+     - The grade's stream and configuration budgets are shares of the cycle
+       (410, 365 and 820 ps), where the requirements give 450, 400 and
+       900 ps as times. A DMA output path of 440 ps meets 450 ps, but with a
+       block input path that closes against 410 ps the SoC path takes
+       440 + 450 + 30 = 920 ps of a 909 ps cycle.
+     - moderate
+     - None in the design. The requirements state these delays for the
+       1.0 GHz block, and the grade's locked limits keep each interface's
+       share of the cycle. The integration notes state that the SoC's paths
+       must arrive within 410, 365 and 820 ps. Timed with 450, 400 and
+       900 ps at 0.909 ns, the grade's layout reads +2.8 ps on the pixel
+       inputs, +4.8 ps on ``det_tready`` and -4.7 ps on the AXI4-Lite
+       inputs (layout tool's extraction), so it does not meet the 1.0 GHz
+       delays on every port.
+     - r13; *pdet integration*, section Speed grade at 1.1 GHz
+   * - R16
+     - The plan's body still describes six weight banks in 140.4 um columns,
+       while ``OFFSETS`` is 8. Eight banks in two columns would stack
+       187.2 um in a 189.27 um core and leave no row for taps, so the frozen
+       outline cannot be checked against the plan's text.
+     - moderate
+     - The specification carries the 14-macro floorplan (sections Macro
+       columns and Column-height check): the banks stand in three columns
+       of 140.4, 140.4 and 93.6 um, and the floorplan check holds every
+       column to the core height on each layout.
+     - ``flow/check_floorplan.py`` in CI and in the own checks
+   * - R17
+     - "Every path loses 91 ps" is wrong beyond ``clk``: a path within
+       ``lite_clk`` loses 182 ps, an AXI4-Lite port path 102 ps, a stream
+       port path 51 or 56 ps. A ``lite_clk`` path with +100 ps at 1.0 GHz
+       would end at -82 ps.
+     - minor
+     - The specification gives the loss by clock and port. Every path was
+       timed at 0.909 ns in r11 and r13, so no figure rests on the wrong
+       rule.
+     - r11, r13
+   * - R18
+     - Neither limits file bounds ``link_rst_n`` (timed as a ``link_clk``
+       input at 550 ps in the plan) or ``scan_en`` through a port entry,
+       so an SDC with 0.2 ns on ``link_rst_n`` would pass.
+     - minor
+     - ``signoff/common.toml`` holds ``link_rst_n`` to 550 ps for every
+       configuration. ``scan_en`` is held constant by case analysis in both
+       modes, so no path is timed from it.
+     - sign-off's ``sdc`` check
+   * - R19
+     - The grade is said to replace the base revision with no change at the
+       top, but ``lite_clk`` must then run at 550 MHz. At 500 MHz a ``clk``
+       edge at 11 x 0.909 = 9.999 ns falls 1 ps before a ``lite_clk`` edge,
+       and every timed path between the two fails.
+     - minor
+     - The integration notes require ``lite_clk`` at 550 MHz from the
+       source of ``clk`` with the grade.
+     - *pdet integration*, section Speed grade at 1.1 GHz
 
 The point not taken was that setting the offset count after the first
 synthesis adds logic to reach a size, because the requirements name the

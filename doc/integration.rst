@@ -433,7 +433,11 @@ What differs at the ports:
      - 1.466 % / 1.081 %
      - 1.606 % (10.1 mV) / 1.185 % (7.5 mV)
 
-The port budgets keep the share of the cycle that the base revision's have.
+The SoC must deliver ``lite_clk`` at 550 MHz with the grade, from the source
+of ``clk``: at 500 MHz its edges would drift against those of a 1.1 GHz
+``clk``, and every timed path between the two would fail. The port budgets
+keep the share of the cycle that the base revision's have, so the SoC's own
+paths to and from the ports must arrive within 410, 365 and 820 ps.
 The top grid's share of the 2 % drop limit shrinks with the grade: at most
 0.394 % (2.5 mV) on VDD and 0.815 % (5.1 mV) on VSS up to the straps of each
 instance, if the SoC holds its cells to the same 2 %. ``lite_clk`` must still

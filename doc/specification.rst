@@ -1096,8 +1096,10 @@ so the two grades share every other line.
 Budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Every path loses 91 ps of its cycle, and hold checks do not change. With the
-terms of the Budgets section:
+A path within ``clk``, or between ``clk`` and ``lite_clk``, loses 91 ps of its
+cycle, a path within ``lite_clk`` 182 ps, a stream port path 51 or 56 ps and
+an AXI4-Lite port path 102 ps. Hold checks do not change. With the terms of
+the Budgets section:
 
 .. list-table::
    :header-rows: 1

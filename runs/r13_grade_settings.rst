@@ -96,6 +96,13 @@ From ``flow/worst_paths.tcl`` on the final layout, in ps:
 The five worst hold paths at FF stand at +12.0 to +13.8 ps: a
 ``link_in_data`` input and four scan hops.
 
+Placement. Four of the five setup paths stay within one zone, their ends 6
+to 17 um apart, and lose 1.5 to 5.6 ps to wire. Path 3 runs 98 um from the
+west pre-sum in field A, across the middle bank column, to the lane sums
+under the east banks, which is the crossing the floorplan plans for the lane
+sums; its wire costs 8.9 ps. Placement is therefore not what limits these
+paths, and the zones and regions were left as they are.
+
 Before and after
 ----------------
 

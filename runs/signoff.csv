@@ -57,3 +57,22 @@ pdet-eco,setup_slack_ns,0.034327
 pdet-eco,synth_cells,27445
 pdet-eco,timed_endpoints,44304
 pdet-eco,wire_length_um,855499
+pdet_1100,bench_cycles,284409
+pdet_1100,bench_pixel_rate_pct,100.005
+pdet_1100,bench_row_stall_cycles,0
+pdet_1100,bench_stream_end_ns,258812
+pdet_1100,bench_stream_start_ns,24661
+pdet_1100,cell_area_um2,6364.16
+pdet_1100,core_area_um2,53739.8
+pdet_1100,die_area_um2,56036.2
+pdet_1100,excepted_endpoints,6437
+pdet_1100,exceptions,13
+pdet_1100,hold_slack_ns,0.011968
+pdet_1100,max_delays_ns,2.727
+pdet_1100,multicycles,1
+pdet_1100,period_ns,0.909
+pdet_1100,power_mw,97.7219
+pdet_1100,setup_slack_ns,0.037032
+pdet_1100,synth_cells,27443
+pdet_1100,timed_endpoints,44304
+pdet_1100,wire_length_um,844490

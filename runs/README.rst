@@ -155,6 +155,17 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,336.0 and 6,336.1 (final, with taps)
 
+   * - `r15 <r15_release_1_1.rst>`_
+     - a14881a, clean build
+     - base, ECO and 1.1 GHz grade, recorded and release runs, own checks
+     - base and ECO as r09 and r10; grade +37.0 worst at sign-off
+     - 0
+     - +12.8 ps (1.0 GHz), +12.0 ps (grade) func FF
+     - as r09; grade 2 after repair
+     - 0 router; deck DRC pass
+     - 6,336.0, 6,336.1 and 6,364.2 (final, with taps)
+
 ``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
-layout of the base revision in r09, and ``pdet_eco_area.png`` the part of the
-ECO revision's layout that r10 edited.
+layout of the base revision in r09, ``pdet_eco_area.png`` the part of the
+ECO revision's layout that r10 edited, and ``pdet_1100_route.png`` the routed
+layout of the 1.1 GHz grade in r13 and r15 (``make grade-route-picture``).

@@ -51,7 +51,7 @@ The figures of the two 1.0 GHz revisions are from the clean build of 1.0
 (runs r09 and r10, commit afc583c), and the builds of 1.0.1 (r14) and 1.1
 (r15) gave the same layouts by hash and the same sign-off figures. The
 grade's figures are from the clean build of 1.1 (run r15): a fresh clone at
-commit @@COMMIT@@ with an empty build folder, where `make signoff` rebuilt all
+commit a14881a with an empty build folder, where `make signoff` rebuilt all
 three to GDS and the hand-off views, ran the whole sign-off on each with
 `--record` and then the project's own checks, and the release runs followed
 on the same build. Timing is sign-off's, with extracted parasitics and 5 %
@@ -59,13 +59,13 @@ OCV. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | base revision (r09) | ECO revision (r10) | 1.1 GHz grade (r15) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | @@GRADE_SIGNOFF@@ |
+| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks recorded, and 29 in the release run |
 | setup, functional mode | met at SS, TT and FF | +34.3 / +176.8 / +250.8 ps | +34.3 / +176.6 / +250.8 ps | +37.0 / +162.9 / +225.0 ps at 0.909 ns |
 | hold, functional mode | met at every corner | +37.6 / +22.4 / +12.8 ps at SS / TT / FF | +37.6 / +22.4 / +12.8 ps | +33.4 / +20.6 / +12.0 ps |
 | setup and hold, shift mode | met at every corner | +2,170.4 ps at SS, +12.8 ps at FF | +2,170.4 ps at SS, +12.8 ps at FF | +2,173.4 ps at SS, +12.1 ps at FF |
 | TNS | 0 | 0 in both modes | 0 in both modes | 0 in both modes |
 | clock tree | slew at most 60 ps, port registers near the mean | 43.6 ps slew, 77.6 ps skew; port skew 12.5 ps of 50 (clk, func, SS), 53.4 ps of 250 in shift | 43.6 ps slew, 77.6 ps skew; port skew 12.5 ps of 50, 53.3 ps of 250 in shift | 46.7 ps slew, 56.9 ps skew; port skew 15.0 ps of 45.5 (clk, func, SS), 19.6 ps of 90.9 (lite_clk), 16.5 ps of 250 in shift |
-| port registers, own script | within 5 % of the period or 30 ps of the mean | SS: clk 314.4 ps mean, 6.9 ps off; lite_clk 329.3, 15.5; link_clk 227.6, 5.7 | SS: clk 314.4, 6.9; lite_clk 329.3, 15.4; link_clk 227.6, 5.7 | @@GRADE_PORTS@@ |
+| port registers, own script | within 5 % of the period or 30 ps of the mean | SS: clk 314.4 ps mean, 6.9 ps off; lite_clk 329.3, 15.5; link_clk 227.6, 5.7 | SS: clk 314.4, 6.9; lite_clk 329.3, 15.4; link_clk 227.6, 5.7 | SS: clk 310.1 ps mean, 13.1 ps off (45.5 allowed); lite_clk 305.8, 13.0; link_clk 241.2, 3.0 |
 | throughput | one pixel per cycle, no stall (the grade: at least 95 %, no stall) | bench_pixel_rate_pct 100.005, bench_row_stall_cycles 0 | 100.005 and 0, with the ECO cases and the run edges | 100.005 and 0 at 0.909 ns |
 | size | planned about 27,500 cells after synthesis and scan, at most 55,000 | 27,450 cells after synthesis (9,571 flops), 39,030 placed | 27,445 cells after synthesis of the patched RTL, 39,030 placed | 27,443 after synthesis at 0.909 ns (9,571 flops), 38,288 placed |
 | SRAMs | 12 (10 to 14 accepted) | 14, with eight offsets | 14 | 14 |
@@ -79,8 +79,8 @@ OCV. Figures that rest on the SRAMs' typical-only views are estimates.
 | power | | 89.47 mW at SS on the workload, 73.2 mW of it the SRAMs' stated power | 89.46 mW, 73.2 mW of it the SRAMs | 97.72 mW at SS on the workload at 0.909 ns, 80.38 mW of it the SRAMs; leakage 2.33 mW |
 | static IR drop | at most 2 % per rail | 1.466 % VDD, 1.081 % VSS | 1.466 % VDD, 1.081 % VSS | 1.606 % VDD, 1.185 % VSS, with the SRAMs' power scaled to 1.1 GHz |
 | equivalence | final netlist equal to the RTL | proved against synthesis; RTL match with 108 of 32,526 points by random cycles | proved against the patched synthesis and, by `make eco-equiv`, against the patched RTL; sign-off's RTL match with 110 points by random cycles | proved against synthesis; RTL match with 55 of 32,526 points by random cycles |
-| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain shifts (make scan-sim) | the same chains, every chain shifts | @@GRADE_SCAN@@ |
-| reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) | none, patched RTL and final netlist | @@GRADE_XPROP@@ |
+| scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain shifts (make scan-sim) | the same chains, every chain shifts | the same eight chains, 1,153 to 1,203 flops (4.34 %), every chain shifts |
+| reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) | none, patched RTL and final netlist | none over 4,505 cycles, RTL and final netlist |
 | coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 %, the three survivors proved harmless | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % |
 | hold buffers | | 2,166 delay cells and buffers (8,695 in r08) | 2,165 (one taken out with the old enable logic) | 2,223 delay cells, 17 of them on paths under 50 ps of setup slack (71 on the v1.0 layout at 0.909 ns) |
 | edge-pair ECO | at most 200 cells added and moved, equivalent, signed off | | 15 added, 15 removed, 0 resized, 0 moved: 15 of 200; frozen ports, pins, pin order, outline, clock tree, M8 and M9 unchanged | not part of the grade |
@@ -103,7 +103,10 @@ three surviving mutants of the gradient unit are proved harmless by the
 project's own proof, which the mutant check cannot read; the delay cells
 cost setup at SS, so the base revision's worst setup margin fell from
 +57.0 ps (r08) to +34.3 ps (r09); the grade's worst hold at FF reads
-11.97 ps at sign-off against the flow's 12 ps repair margin (r13). The first
+11.97 ps at sign-off against the flow's 12 ps repair margin (r13). The
+grade's port budgets are the locked shares of its cycle (410, 365 and
+820 ps); timed against the 1.0 GHz port delays of 450, 400 and 900 ps
+instead, it misses by 4.7 ps on the AXI4-Lite inputs (review finding R15). The first
 clean build of release 1.0 failed its sign-off on a configuration fault,
 and r09 records it.
 

@@ -124,10 +124,11 @@ the threshold-share check, the equivalence proof of the placed netlist,
 sign-off's early run on the placed DEF, the scan shift simulation through all
 eight chains, the four-state reset check, and the 1.1 GHz grade's synthesis,
 placement and early sign-off run on its placed DEF. Each project check runs
-first on its own bad case and must fail there. CI passed in a dry run from a
-clean clone with an empty HOME in 20.8 minutes at commit 37d9522, beside a
-whole sign-off run of the grade (the last change to `.ci/run` or `make test`);
-before the grade was added it took 13.5 minutes at commit 8c19185.
+first on its own bad case and must fail there. CI passed in dry runs from a
+clean clone with an empty HOME: 15.0 minutes at commit 855533c (release 1.1)
+on an otherwise idle machine, and 20.8 minutes at commit 37d9522 beside a
+whole sign-off run of the grade. Before the grade was added it took 13.5
+minutes at commit 8c19185.
 
 `make place` stops after placement, and `make picture` and
 `make route-picture` draw the layout. `make grade-TARGET` makes any target

@@ -167,6 +167,40 @@ row stall at 0.909 ns.
 Hold at FF reads 11.97 ps at sign-off, where the flow repairs to 12 ps on
 its own extraction.
 
+Against the 1.0 GHz port delays
+-------------------------------
+
+A review of the grade's plan (finding R15 of *pdet design review*) asked
+whether the grade would also meet the requirements' port delays of 450, 400
+and 900 ps, which the locked limits of the grade replace by 410, 365 and
+820 ps. The final layout was timed at 0.909 ns with a scratch copy of the
+functional constraints whose 1100 row held 450, 400 and 900 ps, by a one-off
+query in the layout tool on its own extraction (not kept in the repository).
+Worst setup slack at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - grade's budgets
+     - 1.0 GHz delays
+   * - pixel inputs
+     - +42.8
+     - +2.8
+   * - detection inputs (``det_tready``)
+     - +44.8
+     - +4.8
+   * - AXI4-Lite inputs
+     - +75.3
+     - -4.7
+   * - stream and AXI4-Lite outputs
+     - +147.5 or more
+     - +112.5 or more
+
+So the grade meets the 1.0 GHz delays on every port but the AXI4-Lite
+inputs, where ``cfg_awaddr[12]`` to ``u_config.request_word[4]`` misses by
+4.7 ps. Sign-off was not run with these delays.
+
 Not tried
 ---------
 

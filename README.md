@@ -82,7 +82,7 @@ OCV. Figures that rest on the SRAMs' typical-only views are estimates.
 | scan | eight chains, equal within 5 % | 1,153 to 1,203 flops (4.34 %), every chain shifts (make scan-sim) | the same chains, every chain shifts | the same eight chains, 1,153 to 1,203 flops (4.34 %), every chain shifts |
 | reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) | none, patched RTL and final netlist | none over 4,505 cycles, RTL and final netlist |
 | coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 %, the three survivors proved harmless | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % |
-| hold buffers | | 2,166 delay cells and buffers (8,695 in r08) | 2,165 (one taken out with the old enable logic) | 2,223 delay cells, 17 of them on paths under 50 ps of setup slack (71 on the v1.0 layout at 0.909 ns) |
+| hold buffers | | 2,166 delay cells and buffers (8,695 in r08) | 2,165 (one taken out with the old enable logic) | 2,223 delay cells, 17 of them on paths under 50 ps of setup slack (r13, the same layout by hash; 71 of 2,101 on the v1.0 layout at 0.909 ns, r11) |
 | edge-pair ECO | at most 200 cells added and moved, equivalent, signed off | | 15 added, 15 removed, 0 resized, 0 moved: 15 of 200; frozen ports, pins, pin order, outline, clock tree, M8 and M9 unchanged | not part of the grade |
 
 ## What is closed and what is open
@@ -106,7 +106,8 @@ cost setup at SS, so the base revision's worst setup margin fell from
 11.97 ps at sign-off against the flow's 12 ps repair margin (r13). The
 grade's port budgets are the locked shares of its cycle (410, 365 and
 820 ps); timed against the 1.0 GHz port delays of 450, 400 and 900 ps
-instead, it misses by 4.7 ps on the AXI4-Lite inputs (review finding R15). The first
+instead, it misses by 4.7 ps on the AXI4-Lite inputs (review finding R15,
+measured on the r13 layout, which r15 rebuilt identically). The first
 clean build of release 1.0 failed its sign-off on a configuration fault,
 and r09 records it.
 

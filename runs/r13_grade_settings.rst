@@ -170,7 +170,7 @@ its own extraction.
 Against the 1.0 GHz port delays
 -------------------------------
 
-A review of the grade's plan (finding R15 of *pdet design review*) asked
+A review of the grade's plan (finding R15 of *Design review*) asked
 whether the grade would also meet the requirements' port delays of 450, 400
 and 900 ps, which the locked limits of the grade replace by 410, 365 and
 820 ps. The final layout was timed at 0.909 ns with a scratch copy of the

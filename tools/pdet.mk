@@ -12,6 +12,10 @@ EQUIV_DIR = $(BUILD)/equiv
 # synthesis: writes $(SYNTH_DIR)/pdet.v, its reports and the stages that guide the equivalence check
 SYNTH = mkdir -p $(SYNTH_DIR) && THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
+# the metal revision's change mapped onto the spare cell types: $(call SPARE_SYNTH,FOLDER)
+# maps FOLDER/cone.v onto FOLDER/spare_cells.lib, the only library it is given
+SPARE_SYNTH = cd $(1) && $(GATESYN) --top metal_cone --lib spare_cells.lib --same-polarity -o mapped.v cone.v 2>&1 | tee spare_synth.log
+
 # layout stages: $(call PNR,flow/STAGE.tcl) runs one stage in batch, logged to $(FLOW_DIR)/STAGE.log
 # The stage scripts read their inputs from these environment variables:
 #   PDET_NETLIST    synthesized netlist

@@ -78,7 +78,10 @@ $(FLOW_DIR)/2_pdn.odb: $(call sum,flow/pdn.tcl $(FLOW_DIR)/1_swap.odb) $(FLOW_CO
 $(FLOW_DIR)/3_place.odb: $(call sum,flow/place.tcl $(FLOW_DIR)/2_pdn.odb) $(FLOW_COMMON)
 	$(call PNR,flow/place.tcl)
 
-$(FLOW_DIR)/4_scan.odb: $(call sum,flow/scan_stitch.tcl $(FLOW_DIR)/3_place.odb) $(FLOW_COMMON)
+$(FLOW_DIR)/3_spares.odb: $(call sum,flow/spares.tcl $(FLOW_DIR)/3_place.odb) $(FLOW_COMMON)
+	$(call PNR,flow/spares.tcl)
+
+$(FLOW_DIR)/4_scan.odb: $(call sum,flow/scan_stitch.tcl $(FLOW_DIR)/3_spares.odb) $(FLOW_COMMON)
 	$(call PNR,flow/scan_stitch.tcl)
 
 $(FLOW_DIR)/5_place.odb: $(call sum,flow/repair.tcl $(FLOW_DIR)/4_scan.odb) $(FLOW_COMMON)
@@ -185,16 +188,17 @@ CORNERS = SS TT FF
 $(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_CORNER=$* && $(call PNR,flow/views.tcl)
 
-# the whole sign-off of both revisions and of the speed grade, and the project's
-# own checks on each; SIGNOFF_FLAGS may add --record or --release
+# the whole sign-off of the three revisions and of the speed grade, and the
+# project's own checks on each; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 ECO_FLOW = $(BUILD)/eco/flow
 
-signoff: handoff eco-equiv
+signoff: handoff eco-equiv metal-equiv
 	signoff run signoff/pdet.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-base
 	signoff run signoff/pdet.toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-eco
+	signoff run signoff/pdet.toml -D variant=metal $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-metal
 	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
-	$(MAKE) own-checks own-checks-eco grade-own-checks
+	$(MAKE) own-checks own-checks-eco own-checks-metal grade-own-checks
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
 own-checks: $(FLOW_DIR)/final.def

@@ -58,13 +58,14 @@ timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow
 # routing starts only near closure
 # Overflow is counted against the capacity less the reserve above. Gcell edges
 # at the bank columns' pin edges, which the macros leave one to four tracks,
-# always show a few, and the foot of field A a few more, so up to 20 tracks
-# are let through; the router has the reserve for them. A late path more than
+# always show a few, and the foot of field A a few more, so up to 40 tracks
+# are let through; the router has the reserve for them. With the spare groups
+# in field A a layout showed 30 and routed with no violation. A late path more than
 # 5 % of the period short, or a hold miss beyond the uncertainty, is not worth
 # detailed routing either.
 set tracks [overflow $reports/congestion_repair.rpt]
 puts "global route overflow after repair: $tracks tracks"
-if {$tracks > 20} {
+if {$tracks > 40} {
     error "global route leaves $tracks tracks of overflow; detailed routing not started"
 }
 foreach delay {max min} limit {-50 -8} {

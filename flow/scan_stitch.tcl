@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_dir/3_place.odb
+read_db $flow_dir/3_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

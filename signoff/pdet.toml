@@ -10,6 +10,7 @@ sdc = ["constraints/pdet_func.sdc"]
 name = "shift"
 sdc = ["constraints/pdet_shift.sdc"]
 
-# base revision, or eco for the edge-pair ECO revision (-D variant=eco)
+# base revision, eco for the edge-pair ECO revision (-D variant=eco), or metal
+# for the metal-only revision of the same change (-D variant=metal)
 [vars]
 variant = "base"

@@ -6,7 +6,9 @@ it. Findings R1 to R8 come from that review, and R9 and R10 are faults that
 the project found in its own RTL and synthesis. R11 to R14 come from a second
 reading of the plan against the requirements, after the first layout. R15 to
 R19 come from a review of the plan's 1.1 GHz speed grade, after the grade's
-first layouts. Each was fixed in the plan or the design, and the
+first layouts. R20 to R22 come from the review of the plan's spare cells and
+metal-only revision, and R23 to R26 from a second reading of that plan by a
+reviewer with no part in it, before the design work. Each was fixed in the plan or the design, and the
 specification carries the fix, unless the row gives the reason for none.
 Bench runs are named by their ``test`` setting.
 
@@ -218,6 +220,73 @@ Bench runs are named by their ``test`` setting.
      - The integration notes require ``lite_clk`` at 550 MHz from the
        source of ``clk`` with the grade.
      - *pdet integration*, section Speed grade at 1.1 GHz
+   * - R20
+     - The plan listed the changed layers under the frozen check's
+       ``layers``, but that key names the layers that must stay. Every
+       reconnection adds M1, V1 and M2 shapes, so ``pdet-metal`` would fail,
+       and M5 to M9 would never be compared.
+     - serious
+     - ``layers`` in ``signoff/pdet-metal.toml`` names the held layers:
+       every layer above the highest changed metal, V7 to Pad, as the metal
+       stage's report reads them from the result.
+     - sign-off's frozen check on ``pdet-metal``
+   * - R21
+     - Wiring held to M1 to M4 can't be met: the edge flags reach field A
+       across the west bank column, where the macros block M1 to M4. An
+       incremental route also moves neighbouring wires, and the ECO stage's
+       fill removal and refill breaks the base layers.
+     - serious
+     - The changed nets are routed alone from the DEF with every other net
+       held as special wiring, and spliced back. Fill stays. Changed layers
+       are read from the result and counted as masks.
+     - frozen check with ``base_layers`` on ``pdet-metal``; slew of every
+       changed net at SS in the metal stage's report
+   * - R22
+     - Spare flops left for the tree builder are never clocked, and added
+       after the stitch they sit on no chain. Forty spare flops on ``clk``
+       chains would take the spread to 4.86 % against 5 %.
+     - moderate
+     - Spare flops are made before the stitch, clock pin on their zone's
+       ungated clock, scan enable on ``scan_en``, in every second group.
+     - scan stitch and the floorplan and scan check; scan shift simulation
+       through all chains
+   * - R23
+     - The plan did not say which form of the patch goes onto the spares.
+       Mapped gate for gate, the ECO's 15 cells need about 45 spare gates
+       (19 NAND2, 11 NOR2, 11 INV, 4 OAI21), while the two groups over the
+       field-A registers hold 20.
+     - serious
+     - The change is mapped as a mask on each changed register's input: the
+       old input and a base net that carries the edge flag. That is two
+       gates a register, and the old cones stay in use.
+     - the metal stage's binding report; equivalence of the metal
+       revision's netlist with the patched RTL and the patched synthesis
+   * - R24
+     - Two of the seven registers lie outside field A: ``enable_q[0]`` in
+       the front-end zone and ``enable_q[6]`` east of both east bank
+       columns. An x1 spare driving 128 um across the macros gives 264 to
+       368 ps of slew at SS against 320.
+     - moderate
+     - Gates are bound near the registers that they feed, and a base net
+       tapped more than 30 um from its nearest pin gets a spare BUFx2 at that
+       pin.
+     - sign-off's electrical check at SS on ``pdet-metal``; the metal
+       stage's slew report
+   * - R25
+     - A group's tie net that loses a pin, held with its old wire, shorts to
+       the new net on the rebound pin or leaves the next tie pin open. The
+       same holds for any net that loses a load.
+     - moderate
+     - Every net that loses a pin is routed anew after its old wire is
+       destroyed.
+     - sign-off's routing and LVS checks on ``pdet-metal``
+   * - R26
+     - Spare gates keep ``dont_touch``, so the first rewiring of a spare
+       input stops with an error.
+     - minor
+     - The metal stage lifts ``dont_touch`` from each spare and tie net that
+       it takes, before rewiring.
+     - the metal stage on the base database with spares
 
 The point not taken was that setting the offset count after the first
 synthesis adds logic to reach a size, because the requirements name the

@@ -1148,3 +1148,83 @@ the global routes, and setup is repaired to 30 ps at the clock tree and to
 15 ps on the global routes. The base revision's layouts are unchanged by
 these settings. The run records give the measured figures, and the grade
 needs no change to the RTL.
+
+Spare cells and the metal revision
+----------------------------------
+
+Every layout (base, ECO and ``pdet_1100``) carries spare-cell groups, so that
+a change found after the base layers are made can be made in metal alone.
+The fourth revision, ``metal``, makes the edge-pair change that way on the
+base revision's routed database. The ECO revision stays the delivered form
+of the change while the base layers are still open.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds two NAND2x1, two NOR2x1, two INVx1, one AOI21x1, one OAI21x1,
+one XOR2x1 and one BUFx2, with one TIEHIx1 and one TIELOx1 for their inputs,
+all in LVT. Every second group also holds an SDFHx1. The gates keep
+``dont_touch`` and leave their outputs open. The flop is left free, since the
+tree builder can't take a ``dont_touch`` sink. Its clock pin is on the
+ungated clock of its zone (the clock of most of the 16 nearest flops), scan
+enable on ``scan_en`` and data on the group's low tie. Tie-fanout repair
+leaves the gates on their group's ties, and gives each spare flop's data
+input a tie cell of its own.
+
+The groups are made by ``flow/spares.tcl`` after global placement and before
+the scan stitch, so the stitch puts the flops on the chains and the tree
+builder hangs them on leaves. The core is cut into tiles of about 35 um
+(8 by 5 tiles of 35.49 x 37.85 um). A tile with at least a tenth of its area
+free for cells gets one group at the free point nearest its centre. A free
+point lies outside every macro and its halo, outside the 15 um capture
+bands in front of the weight banks and in no channel narrower than 10 um
+between macros. A tile that holds a pair-enable register of field A, four
+window-compare registers or 20 configuration cells gets two groups, 4 um
+above and below the centre of those cells. That gives 37 groups, 19 with a
+flop, and 463 cells.
+
+The floorplan and scan check holds every layout to this: each group whole,
+no spare in a keep-out, every unused spare input on its group's tie, no
+unused spare output loaded, and every spare flop on a chain and on an
+ungated clock. ``make handoff`` writes each layout's spare map
+(``pdet_spares.tsv``: group, cell, master, place, state, clock and chain).
+
+The metal revision
+~~~~~~~~~~~~~~~~~~
+
+The metal revision uses the ECO revision's patch in ``eco/`` unchanged and is
+proved equal to the same patched RTL. Its stage runs on the base revision's
+routed database and changes no cell: every cell keeps its master and place,
+fill included, and only wiring is added or removed.
+
+The change is found by ``flow/metal_patch.py`` as a mask on the input of each
+changed pair-enable register. Simulating the base netlist and the patched
+synthesis on the same random patterns, the new input equals the old one and
+a base net, or the old one and not a base net, for every register. Of the
+nets that carry the edge flag, the one with a pin nearest the register is
+taken. The old cones then stay as they are, nothing is freed, and the change
+is two gates a register. The masks are synthesized with a Liberty that holds
+only the spare gate types, and each gate is bound to the nearest free spare
+of its type, the gates nearest their registers first. A base net tapped more
+than 30 um from its nearest pin gets a spare BUFx2 at that pin, so its driver
+does not see the long wire. Had a type run out near the registers, the group
+mix would have been revised, since the revision never adds a cell.
+
+The stage lifts ``dont_touch`` from the spares and tie nets that it takes.
+Every net that loses a pin (a register's old input, a tie net) is routed
+anew, because its old wire would still reach the pin. A net that only gains
+a pin keeps its wires and is extended. The changed nets are routed in a
+session of their own, read from the DEF, in which every other net is held as
+special wiring, since an ordinary incremental route moves neighbouring wires.
+Global routing doesn't account for special signal wiring, so held wires on
+M5 to M7 are also given to it as obstructions, which are taken away before
+detailed routing. The new wiring is spliced into the patched DEF, and the
+splice holds cells, pins, vias and grid to the base as text.
+
+The changed layers are read from the result: every metal and cut layer that
+holds an old wire of a rerouted net or a new one. Every layer above the
+highest changed metal must stay as in the base, and sign-off's frozen check
+on ``pdet-metal`` compares those layers, with the ports, pins, pin order,
+outline, clock tree, placement and base layers. The stage also times every
+changed register input, every tapped net and the bank access cycle at SS and
+FF before and after the change, and reports the slew of every changed net.

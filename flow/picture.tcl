@@ -24,10 +24,14 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    # a part is drawn without its wiring, with the ECO's cells picked out
+    # a part is drawn without its wiring, with the cells of a change picked out:
+    # those named in PDET_PICTURE_CELLS, or else the ECO's
     if {$area ne ""} {
         gui::set_display_controls "Nets/*" visible false
-        select -type Inst -name eco_* -highlight 0
+        set cells [expr {[info exists ::env(PDET_PICTURE_CELLS)] ? $::env(PDET_PICTURE_CELLS) : "eco_*"}]
+        foreach name $cells {
+            select -type Inst -name $name -highlight 0
+        }
     }
     save_image {*}$area_option -width $width $picture
     exit

@@ -7,7 +7,7 @@ METAL_BASE_FLOW := $(FLOW_DIR)
 METAL_VIEWS_DIR := $(METAL_FLOW_DIR)/views
 METAL_EDITS := $(METAL_DIR)/edits.txt
 
-.PHONY: metal-layout metal-gds metal-views metal-equiv own-checks-metal
+.PHONY: metal-layout metal-gds metal-views metal-equiv own-checks-metal metal-picture
 
 # the change as a mask on each changed register's input, mapped onto the
 # spare types alone and bound to the nearest free spares
@@ -75,3 +75,13 @@ own-checks-metal: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/clocks_p
 	$(PYTHON) flow/check_targets.py clocks $(METAL_FLOW_DIR)/reports/clocks_ports.txt
 	$(PYTHON) tests/scan/scan_sim.py --work $(METAL_DIR)/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(METAL_FLOW_DIR)/final.v
 	$(MAKE) xprop XPROP_NETLIST=$(METAL_FLOW_DIR)/final.v XPROP_DIR=$(METAL_DIR)/xprop XPROP_DESIGN=$(ECO_DESIGN)
+
+# the pair-enable area of the metal revision, with the spares that the change took picked out
+METAL_PICTURE_AREA ?= 78 150 96 168
+
+metal-picture: $(METAL_FLOW_DIR)/final_area.png
+
+$(METAL_FLOW_DIR)/final_area.png: $(call sum,flow/picture.tcl) $(METAL_FLOW_DIR)/final.def
+	PDET_FLOW=$(METAL_FLOW_DIR) PDET_PICTURE_STAGE=final PDET_PICTURE_AREA="$(METAL_PICTURE_AREA)" PDET_PICTURE_WIDTH=600 \
+		PDET_PICTURE_CELLS="$$(grep -v '^freed' $(METAL_FLOW_DIR)/metal_spares.txt)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl

@@ -133,9 +133,10 @@ $(FLOW_DIR)/final.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/final.def)
 	PDET_FLOW=$(FLOW_DIR) PDET_PICTURE_STAGE=final PDET_PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
 
-# floorplan and scan targets, with the check's own bad case first
+# floorplan, spare and scan targets, with the check's own bad cases first
 check-floorplan: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --selftest
+	$(PYTHON) flow/check_floorplan.py --spare-selftest $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/5_place.def
 
 # targets that sign-off does not measure, with the check's own bad cases first

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import copy
+import fnmatch
 import glob
 import math
 import os
@@ -59,6 +61,37 @@ SCAN_CELL = re.compile(r"^SDF[HL]x")
 LOCKUP_CELL = re.compile(r"^DLLx")
 BUFFER_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_CELL = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x")
+
+# spare groups: cell name suffix and master of the mix, the flop in even groups
+SPARE = re.compile(r"^spare(\d{2,})_(\w+)$")
+SPARE_MIX = (
+    ("tiehi", "TIEHIx1"), ("tielo", "TIELOx1"),
+    ("nand2_0", "NAND2x1"), ("nand2_1", "NAND2x1"), ("nor2_0", "NOR2x1"), ("nor2_1", "NOR2x1"),
+    ("inv_0", "INVx1"), ("inv_1", "INVx1"), ("aoi21", "AOI21x1"), ("oai21", "OAI21x1"),
+    ("xor2", "XOR2x1"), ("buf", "BUFx2"),
+)
+SPARE_FLOP = ("flop", "SDFHx1")
+SPARE_THRESHOLD = "_ASAP7_75t_L"
+SPARE_TILE_UM = 35.0
+SPARE_REACH_UM = 40.0
+SPARE_NEAR_UM = 20.0
+SPARE_LATTICE_UM = 2.0
+CHANNEL_UM = 10.0
+BAND_REGION = "bank_ports_"
+# areas that get two groups in their tile: name patterns, and whether only
+# cells between the capture bands count
+DENSE = (
+    ("pair enable", ("u_pairs.enable_q*",), True),
+    ("window compare", ("u_window.threshold*", "u_window.judge*"), False),
+    ("configuration", ("u_config.*",), False),
+)
+ZONES = (
+    ("front_macros", "west_banks", "front end"),
+    ("west_banks", "middle_banks", "field A"),
+    ("east_banks", "partials", "field B"),
+    ("partials", "score_line", "window"),
+)
 
 
 class Lef:
@@ -139,6 +172,7 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.special = {}
+        self.regions = {}
         self.read(path)
 
     def read(self, path):
@@ -150,7 +184,7 @@ class Def:
                 if not words:
                     continue
                 if name is None:
-                    if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    if words[0] in ("REGIONS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                         name = words[0]
                         sections[name] = []
                     elif words[0] == "UNITS":
@@ -170,6 +204,11 @@ class Def:
                     name = None
                 else:
                     sections[name].append(line)
+        for text in statements(sections.get("REGIONS", [])):
+            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            self.regions[text.split()[1]] = [
+                (min(int(b[0]), int(b[2])), min(int(b[1]), int(b[3])), max(int(b[0]), int(b[2])), max(int(b[1]), int(b[3])))
+                for b in boxes]
         for text in statements(sections.get("COMPONENTS", [])):
             match = re.match(r"- (\S+) (\S+)", text)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
@@ -612,6 +651,39 @@ class Netlist:
                         pending.append(output)
         return found
 
+    def walk(self, chain):
+        """Steps from scan_in along a chain: (inst, "SI") for a flop,
+        (inst, "D") for a lockup latch, ("port", name) at the end, and
+        (None, successors) where the chain branches or stops."""
+        port_in = f"scan_in[{chain}]"
+        net = self.port_net.get(port_in)
+        seen = set()
+        while True:
+            onward = [item for item in self.onward(net) if item != ("port", port_in)]
+            if len(onward) != 1:
+                yield None, len(onward)
+                return
+            inst, pin = onward[0]
+            yield inst, pin
+            if inst == "port" or (inst, pin) in seen:
+                return
+            seen.add((inst, pin))
+            net = self.pin_net.get((inst, "Q" if pin == "D" else "QN"))
+
+    def positions(self):
+        """Chain and place from scan_in of each flop on a chain that reaches its own scan_out."""
+        found = {}
+        for chain in range(CHAINS):
+            order = []
+            for inst, pin in self.walk(chain):
+                if inst == "port" and pin == f"scan_out[{chain}]":
+                    found.update((flop, (chain, place)) for place, flop in enumerate(order, 1))
+                if inst is None or inst == "port" or inst in found or inst in order:
+                    break
+                if pin == "SI":
+                    order.append(inst)
+        return found
+
 
 def check_chains(check, design, lef):
     netlist = Netlist(design, lef)
@@ -625,18 +697,15 @@ def check_chains(check, design, lef):
         if port_in not in design.pins or port_out not in design.pins:
             check.fail("chains", f"chain {chain} lacks {port_in} or {port_out}")
             continue
-        net = netlist.port_net[port_in]
         length = 0
         domain = None
         latched = False
         last = None
         ended = False
-        for _ in range(len(scan_flops) + 16):
-            onward = [item for item in netlist.onward(net) if item != ("port", port_in)]
-            if len(onward) != 1:
-                check.fail("chains", f"chain {chain} branches or stops after {length} flops ({len(onward)} successors)")
+        for _, (inst, pin) in zip(range(len(scan_flops) + 16), netlist.walk(chain)):
+            if inst is None:
+                check.fail("chains", f"chain {chain} branches or stops after {length} flops ({pin} successors)")
                 break
-            inst, pin = onward[0]
             if inst == "port":
                 if pin != port_out:
                     check.fail("chains", f"chain {chain} ends on {pin}, not {port_out}")
@@ -645,7 +714,6 @@ def check_chains(check, design, lef):
             if pin == "D":
                 latched = True
                 lockups += 1
-                net = netlist.pin_net.get((inst, "Q"))
                 continue
             if inst in on_chains:
                 check.fail("chains", f"chain {chain} runs into {inst} a second time")
@@ -660,8 +728,7 @@ def check_chains(check, design, lef):
             domain = flop_domain
             latched = False
             last = inst
-            net = netlist.pin_net.get((inst, "QN"))
-            if net is None:
+            if netlist.pin_net.get((inst, "QN")) is None:
                 check.fail("chains", f"{inst} on chain {chain} has no QN net")
                 break
         if not ended:
@@ -706,7 +773,440 @@ def check_layers(check, design, flow):
         check.fail("routing layers", "the supply nets do not reach M8 and M9")
 
 
-def run(start_path, placed_path, flow, platform):
+def read_listing(path):
+    """Names of used spares, and of freed cells after the word "freed"."""
+    used = set()
+    freed = set()
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "freed" and len(words) > 1:
+                freed.add(words[1])
+            else:
+                used.add(words[0])
+    return used, freed
+
+
+def instance(design, name):
+    """A listed name as the DEF spells it, with or without escaped brackets."""
+    if name in design.components:
+        return name
+    escaped = re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+    return escaped if escaped in design.components else None
+
+
+def cell_box(design, lef, name):
+    component = design.components[name]
+    width, height = lef.masters.get(component["master"], {}).get("size", (0.0, 0.0))
+    width = round(width * design.units)
+    height = round(height * design.units)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
+
+
+def keep_outs(design, lef):
+    """Macros grown by their halos, with their plan column, and the capture bands."""
+    macros = []
+    for name, component in sorted(design.components.items()):
+        master = lef.masters.get(component["master"])
+        if not master or not master["class"].startswith("BLOCK") or component["x"] is None:
+            continue
+        box, _ = transformed(component, master, design)
+        halo = component["halo"] or (0, 0, 0, 0)
+        grown = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+        column = next((c for macro, c, _, _ in MACROS if re.match("^" + re.escape(macro) + r"([./]|$)", name)), name)
+        macros.append((name, column, box, grown))
+    bands = [(name, box) for name, boxes in sorted(design.regions.items()) if name.startswith(BAND_REGION) for box in boxes]
+    return macros, bands
+
+
+def in_channel(x, y, macros, core, width):
+    """A point whose nearest macros on both sides, across x or across y, are
+    closer together than a channel width."""
+    west, south, east, north = core
+    sides = set()
+    for _, _, _, (x0, y0, x1, y1) in macros:
+        if y0 <= y <= y1:
+            if west <= x1 <= x:
+                west = x1
+                sides.add("west")
+            if x <= x0 <= east:
+                east = x0
+                sides.add("east")
+        if x0 <= x <= x1:
+            if south <= y1 <= y:
+                south = y1
+                sides.add("south")
+            if y <= y0 <= north:
+                north = y0
+                sides.add("north")
+    return ({"west", "east"} <= sides and east - west < width) or ({"south", "north"} <= sides and north - south < width)
+
+
+def zone_slabs(macros, core, units):
+    """Strips of the core from west to east: under each macro column and between columns."""
+    spans = {}
+    for _, column, box, _ in macros:
+        west, east = spans.get(column, (box[0], box[2]))
+        spans[column] = (min(west, box[0]), max(east, box[2]))
+    names = {(west, east): zone for west, east, zone in ZONES}
+    slabs = []
+    edge = core[0]
+    before = None
+    for column, (west, east) in sorted(spans.items(), key=lambda item: item[1]):
+        if west > edge:
+            slabs.append((edge, west, names.get((before, column), f"{before or 'core edge'} to {column}")))
+        slabs.append((max(edge, west), east, f"under {column}"))
+        edge = max(edge, east)
+        before = column
+    if core[2] - edge >= SPARE_LATTICE_UM * units:
+        slabs.append((edge, core[2], f"{before or 'core edge'} to core edge"))
+    return slabs
+
+
+def spare_groups(design):
+    groups = {}
+    for name in design.components:
+        found = SPARE.match(name)
+        if found:
+            groups.setdefault(int(found.group(1)), {})[found.group(2)] = name
+    return groups
+
+
+def pins_of(netlist, inst, direction):
+    pins = netlist.lef.masters.get(netlist.master(inst), {}).get("pins", {})
+    return sorted(pin for pin, item in pins.items() if item["direction"] == direction and item["use"] not in ("POWER", "GROUND"))
+
+
+def loads(design, net, inst, pin):
+    return [item for item in design.nets.get(net, {"connections": []})["connections"] if item != (inst, pin)]
+
+
+def fail_all(check, item, messages, most=8):
+    for text in messages[:most]:
+        check.fail(item, text)
+    if len(messages) > most:
+        check.fail(item, f"and {len(messages) - most} more of the kind")
+
+
+def check_spares(check, design, lef, used=(), freed=()):
+    core = core_box(design, lef)
+    groups = spare_groups(design)
+    if core is None or not groups:
+        check.fail("spare count", "no rows in the DEF" if core is None else "no spare groups in the DEF")
+        return
+    netlist = Netlist(design, lef)
+    macros, bands = keep_outs(design, lef)
+    um = design.um
+
+    # group mix and flops
+    missing = sorted(set(range(max(groups) + 1)) - set(groups))
+    if missing:
+        check.fail("spare count", "groups missing from the numbering: " + ", ".join(f"spare{n:02d}" for n in missing))
+    evens = 0
+    flops = 0
+    for number, cells in sorted(groups.items()):
+        mix = SPARE_MIX + ((SPARE_FLOP,) if number % 2 == 0 else ())
+        evens += number % 2 == 0
+        flops += "flop" in cells
+        for suffix, master in mix:
+            name = cells.get(suffix)
+            if name is None:
+                check.fail("spare count", f"spare{number:02d} lacks its {suffix} ({master})")
+            elif design.components[name]["master"] != master + SPARE_THRESHOLD:
+                check.fail("spare count", f"{name} is {design.components[name]['master']}, not {master}{SPARE_THRESHOLD}")
+        extra = sorted(cells[suffix] for suffix in set(cells) - {suffix for suffix, _ in mix})
+        if extra:
+            check.fail("spare count", f"spare{number:02d} holds {', '.join(extra)} beyond its mix")
+        for name in sorted(cells.values()):
+            if design.components[name]["x"] is None:
+                check.fail("spare count", f"{name} is not placed")
+    if flops != evens:
+        check.fail("spare count", f"{flops} spare flops for {evens} even groups")
+
+    # group centres by zone
+    centres = {}
+    for number, cells in groups.items():
+        boxes = [cell_box(design, lef, name) for name in cells.values() if design.components[name]["x"] is not None]
+        if boxes:
+            centres[number] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+    check.note(f"spares: {len(groups)} groups, {sum(len(cells) for cells in groups.values())} cells, {flops} flops")
+    slabs = zone_slabs(macros, core, design.units)
+    zones = {number: next((zone for _, east, zone in slabs if x < east), slabs[-1][2]) for number, (x, _) in centres.items()}
+    for west, east, zone in slabs:
+        inside = [number for number in centres if zones[number] == zone]
+        cells = sum(len(groups[number]) for number in inside)
+        held = sum("flop" in groups[number] for number in inside)
+        check.note(f"  {zone} (x {um(west):.1f} to {um(east):.1f}): {len(inside)} groups, {cells} cells, {held} flops")
+
+    # reach over the free rows
+    blocked = [grown for _, _, _, grown in macros] + [box for _, box in bands]
+    step = round(SPARE_LATTICE_UM * design.units)
+    reach = SPARE_REACH_UM * design.units
+    farthest = (0.0, None)
+    far = 0
+    for y in range(core[1] + step // 2, core[3], step):
+        for x in range(core[0] + step // 2, core[2], step):
+            if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blocked):
+                continue
+            distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=math.inf)
+            far += distance > reach
+            if distance > farthest[0]:
+                farthest = (distance, (x, y))
+    if farthest[1]:
+        where = f"({um(farthest[1][0]):.1f}, {um(farthest[1][1]):.1f})"
+        check.note(f"farthest free point from a group: {um(farthest[0]):.1f} um at {where}")
+        if far:
+            check.fail("spare count", f"{far} free points lie farther than {SPARE_REACH_UM:.0f} um from a group, "
+                                      f"up to {um(farthest[0]):.1f} um at {where}")
+
+    # dense areas
+    # Each area's tile is the tile of the spares stage's grid (about 35 um)
+    # that holds most of its cells. Two groups must stand within 20 um of a
+    # cell in that tile.
+    columns = max(1, round(um(core[2] - core[0]) / SPARE_TILE_UM))
+    rows = max(1, round(um(core[3] - core[1]) / SPARE_TILE_UM))
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    # field A lies between the first two capture bands from the west, which
+    # face each other across it
+    ordered = sorted(box for _, box in bands)
+    field = (ordered[0][0], ordered[1][2]) if len(ordered) > 1 else (core[0], core[2])
+    near = SPARE_NEAR_UM * design.units
+    for kind, patterns, between_bands in DENSE:
+        members = [name for name, c in design.components.items()
+                   if c["x"] is not None and any(fnmatch.fnmatchcase(name, p) for p in patterns)
+                   and (not between_bands or field[0] <= c["x"] <= field[1])]
+        if not members:
+            check.fail("spare count", f"no {kind} cells found by {' '.join(patterns)}")
+            continue
+        tiles = {}
+        for name in members:
+            component = design.components[name]
+            column = min(columns - 1, int((component["x"] - core[0]) / pitch_x))
+            row = min(rows - 1, int((component["y"] - core[1]) / pitch_y))
+            tiles.setdefault((column, row), []).append(name)
+        tile, densest = max(tiles.items(), key=lambda item: (len(item[1]), item[0]))
+        west = core[0] + tile[0] * pitch_x
+        south = core[1] + tile[1] * pitch_y
+        where = f"x {um(west):.1f} to {um(west + pitch_x):.1f}, y {um(south):.1f} to {um(south + pitch_y):.1f}"
+        points = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in (cell_box(design, lef, name) for name in densest)]
+        close = sorted(number for number, (x, y) in centres.items()
+                       if min(math.hypot(x - px, y - py) for px, py in points) <= near)
+        check.note(f"{kind}: {len(densest)} of {len(members)} cells in the tile at {where}, "
+                   f"groups within {SPARE_NEAR_UM:.0f} um: {', '.join(f'spare{n:02d}' for n in close) or 'none'}")
+        if len(close) < 2:
+            check.fail("spare count", f"{len(close)} groups within {SPARE_NEAR_UM:.0f} um of the {kind} cells "
+                                      f"in the tile at {where}, fewer than two")
+
+    # keep-outs
+    width = CHANNEL_UM * design.units
+    for number, cells in sorted(groups.items()):
+        for name in sorted(cells.values()):
+            if design.components[name]["x"] is None:
+                continue
+            box = cell_box(design, lef, name)
+            where = f"at ({um(box[0]):.3f}, {um(box[1]):.3f})"
+            macro = next((macro for macro, _, _, grown in macros if overlaps(box, grown)), None)
+            band = next((band for band, area in bands if overlaps(box, area)), None)
+            if macro:
+                check.fail("spare keep-out", f"{name} {where} is in the keep-out of {macro}")
+            elif band:
+                check.fail("spare keep-out", f"{name} {where} is in the capture band {band}")
+            elif in_channel((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, macros, core, width):
+                check.fail("spare keep-out", f"{name} {where} is in a channel between macros")
+
+    # ties and open outputs
+    tie_nets = {}
+    for name, component in design.components.items():
+        if TIE_CELL.match(component["master"]):
+            for pin in pins_of(netlist, name, "OUTPUT"):
+                if (name, pin) in netlist.pin_net:
+                    tie_nets[netlist.pin_net[(name, pin)]] = name
+    listed = set()
+    untied = []
+    loaded = []
+    for name in sorted(used):
+        found = instance(design, name)
+        if found is None or not SPARE.match(found):
+            untied.append(f"{name} is listed as used but is not a spare cell")
+        else:
+            listed.add(found)
+    for number, cells in sorted(groups.items()):
+        own = {cells.get("tiehi"), cells.get("tielo")}
+        for suffix, name in sorted(cells.items()):
+            if suffix in ("tiehi", "tielo") or name in listed:
+                continue
+            for pin in pins_of(netlist, name, "INPUT"):
+                net = netlist.pin_net.get((name, pin))
+                if suffix == "flop":
+                    if pin == "D" and net not in tie_nets:
+                        untied.append(f"{name} D is on {net or 'no net'}, not a tie net")
+                elif tie_nets.get(net) not in own - {None}:
+                    untied.append(f"{name} {pin} is on {net or 'no net'}, not a tie of spare{number:02d}")
+            if suffix == "flop":
+                continue
+            for pin in pins_of(netlist, name, "OUTPUT"):
+                net = netlist.pin_net.get((name, pin))
+                if net and loads(design, net, name, pin):
+                    loaded.append(f"{name} {pin} drives {load_text(loads(design, net, name, pin))} on {net}")
+    for name in sorted(freed):
+        found = instance(design, name)
+        if found is None:
+            untied.append(f"freed cell {name} is not in the DEF")
+            continue
+        for pin in pins_of(netlist, found, "INPUT"):
+            net = netlist.pin_net.get((found, pin))
+            if net not in tie_nets:
+                untied.append(f"freed cell {found} {pin} is on {net or 'no net'}, not a tie net")
+        for pin in pins_of(netlist, found, "OUTPUT"):
+            net = netlist.pin_net.get((found, pin))
+            if net and loads(design, net, found, pin):
+                loaded.append(f"freed cell {found} {pin} drives {load_text(loads(design, net, found, pin))} on {net}")
+    fail_all(check, "spare ties", untied)
+    fail_all(check, "spare outputs", loaded)
+
+    # flops: chain, scan enable, ungated clock
+    positions = netlist.positions()
+    clocks = {}
+    for number, cells in sorted(groups.items()):
+        name = cells.get("flop")
+        if name is None:
+            continue
+        if name not in positions:
+            check.fail("spare flops", f"{name} is on no scan chain")
+        net = netlist.pin_net.get((name, "SE"))
+        root = netlist.root(net) if net else None
+        if root != ("port", "scan_en"):
+            check.fail("spare flops", f"{name} SE is on {net or 'no net'}, which {root_text(root)}, not scan_en")
+        net = netlist.pin_net.get((name, "CLK"))
+        root = netlist.root(net, through_gates=False) if net else None
+        if root is None or root[0] != "port" or root[1] not in CLOCKS:
+            check.fail("spare flops", f"{name} CLK is on {net or 'no net'}, which {root_text(root)}, not a clock port through buffers")
+        else:
+            clocks[root[1]] = clocks.get(root[1], 0) + 1
+    check.note("spare flops by clock: " + (", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items())) or "none"))
+
+
+def load_text(items):
+    names = [f"port {pin}" if inst == "PIN" else f"{inst} {pin}" for inst, pin in items]
+    return names[0] + (f" and {len(names) - 1} more" if len(names) > 1 else "")
+
+
+def root_text(root):
+    if root is None:
+        return "has no driver"
+    if root[0] == "port":
+        return f"comes from port {root[1]}"
+    return f"comes from {root[0]} {root[1]}"
+
+
+def spare_faults(design, lef):
+    """Copies of a design with spares, each with one fault, and the item that must catch it."""
+    netlist = Netlist(design, lef)
+    groups = spare_groups(design)
+    _, bands = keep_outs(design, lef)
+
+    def altered():
+        bad = copy.copy(design)
+        bad.components = dict(design.components)
+        bad.nets = dict(design.nets)
+        return bad
+
+    def move_pin(bad, inst, pin, net):
+        old = netlist.pin_net.get((inst, pin))
+        if old:
+            bad.nets[old] = dict(bad.nets[old], connections=[c for c in bad.nets[old]["connections"] if c != (inst, pin)])
+        if net in bad.nets:
+            bad.nets[net] = dict(bad.nets[net], connections=bad.nets[net]["connections"] + [(inst, pin)])
+        else:
+            bad.nets[net] = {"connections": [(inst, pin)], "layers": set()}
+
+    # a logic gate near the middle group, with its input and output nets
+    odd = sorted(number for number in groups if number % 2) or sorted(groups)
+    middle = odd[len(odd) // 2]
+    gate = groups[middle]["nand2_0"]
+    anchor = design.components[gate]
+    logic = min((name for name, c in design.components.items()
+                 if c["x"] is not None and not SPARE.match(name) and re.match(r"^(NAND2|NOR2|AND2|OR2)x", c["master"])
+                 and (name, "A") in netlist.pin_net and (name, "Y") in netlist.pin_net),
+                key=lambda name: abs(design.components[name]["x"] - anchor["x"]) + abs(design.components[name]["y"] - anchor["y"]))
+    faults = []
+
+    bad = altered()
+    band, area = bands[0] if bands else ("none", (0, 0, 0, 0))
+    bad.components[gate] = dict(anchor, x=(area[0] + area[2]) // 2, y=(area[1] + area[3]) // 2)
+    faults.append((f"{gate} moved into the capture band {band}", "spare keep-out", bad))
+
+    bad = altered()
+    output = groups[middle]["inv_0"]
+    move_pin(bad, logic, "A", f"{output}_Y")
+    move_pin(bad, output, "Y", f"{output}_Y")
+    faults.append((f"{output} output drives {logic} A", "spare outputs", bad))
+
+    bad = altered()
+    move_pin(bad, gate, "A", netlist.pin_net[(logic, "Y")])
+    faults.append((f"{gate} A moved to the logic net {netlist.pin_net[(logic, 'Y')]}", "spare ties", bad))
+
+    bad = altered()
+    positions = netlist.positions()
+    flop = next((groups[n]["flop"] for n in sorted(groups) if groups[n].get("flop") in positions), None)
+    if flop:
+        before = netlist.pin_net[(flop, "SI")]
+        after = netlist.pin_net[(flop, "QN")]
+        joined = [c for c in design.nets[before]["connections"] if c != (flop, "SI")]
+        joined += [c for c in design.nets[after]["connections"] if c != (flop, "QN")]
+        bad.nets[before] = dict(design.nets[before], connections=joined)
+        del bad.nets[after]
+        faults.append((f"{flop} taken off chain {positions[flop][0]}, {before} joined to {after}", "spare flops", bad))
+
+    bad = altered()
+    for name in groups[middle].values():
+        del bad.components[name]
+    for net in (f"spare{middle:02d}_high", f"spare{middle:02d}_low"):
+        bad.nets.pop(net, None)
+    faults.append((f"spare{middle:02d} deleted", "spare count", bad))
+    return faults
+
+
+def spare_selftest(path, platform):
+    if not os.path.isfile(path):
+        print(f"check_floorplan: cannot read {path}", file=sys.stderr)
+        return 2
+    lef = read_views(platform)
+    if not lef.masters:
+        print(f"check_floorplan: no LEF views under {platform}", file=sys.stderr)
+        return 2
+    design = Def(path)
+    check = Check()
+    check_spares(check, design, lef)
+    for note in check.notes:
+        print(note)
+    for item, text in check.failures:
+        print(f"FAIL {item}: {text}")
+    if check.failures:
+        print("spare self-test FAILED: the unmodified DEF fails the spare items")
+        return 1
+    print(f"unmodified {os.path.basename(path)}: passes the spare items")
+    missed = 0
+    for fault, item, bad in spare_faults(design, lef):
+        check = Check()
+        check_spares(check, bad, lef)
+        caught = [text for found, text in check.failures if found == item]
+        missed += not caught
+        print(f"{fault}: {'caught by ' + item + ' (' + caught[0] + ')' if caught else 'NOT caught by ' + item}")
+    print("spare self-test " + ("FAILED" if missed else "passed"))
+    return 1 if missed else 0
+
+
+def run(start_path, placed_path, flow, platform, listing=((), ())):
     for path in (start_path, placed_path):
         if not os.path.isfile(path):
             print(f"check_floorplan: cannot read {path}", file=sys.stderr)
@@ -725,6 +1225,7 @@ def run(start_path, placed_path, flow, platform):
         macros = check_macros(check, placed, lef, core)
         check_pins(check, placed, lef, core, macros)
     check_chains(check, placed, lef)
+    check_spares(check, placed, lef, *listing)
     check_layers(check, placed, flow)
     for note in check.notes:
         print(note)
@@ -734,10 +1235,14 @@ def run(start_path, placed_path, flow, platform):
     return (1 if check.failures else 0), check.failures
 
 
+def default_platform():
+    return os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     build = os.environ.get("PDET_FLOW", os.path.join(root, "build", "flow"))
-    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    platform = default_platform()
     parser = argparse.ArgumentParser(
         description="Holds the placed design to the floorplan and scan plan; exits 1 on a miss, 2 when it cannot run.")
     parser.add_argument("--start", default=os.path.join(build, "1_swap.def"), help="scan-swapped floorplan DEF")
@@ -746,7 +1251,14 @@ def main():
     parser.add_argument("--platform", default=platform, help="ASAP7 platform folder")
     parser.add_argument("--selftest", action="store_true",
                         help="run on tests/cases/floorplan_bad, which must fail on every item of its expected.txt")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="spare cells in use, one a line, and freed cells as 'freed NAME'")
+    parser.add_argument("--spare-selftest", metavar="PLACED_DEF",
+                        help="check the spares of a placed DEF, then copies of it with one fault each")
     args = parser.parse_args()
+
+    if args.spare_selftest:
+        return spare_selftest(args.spare_selftest, args.platform)
 
     if args.selftest:
         case = os.path.join(root, "tests", "cases", "floorplan_bad")
@@ -760,7 +1272,13 @@ def main():
             return 1
         print(f"self-test passed: the bad case fails on {', '.join(expected)}")
         return 0
-    status, _ = run(args.start, args.placed, args.flow, args.platform)
+    listing = ((), ())
+    if args.spares_used:
+        if not os.path.isfile(args.spares_used):
+            print(f"check_floorplan: cannot read {args.spares_used}", file=sys.stderr)
+            return 2
+        listing = read_listing(args.spares_used)
+    status, _ = run(args.start, args.placed, args.flow, args.platform, listing)
     return status
 
 

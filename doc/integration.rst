@@ -15,8 +15,10 @@ Hand-off
 
 ``make handoff`` writes each revision into a folder of its own,
 ``build/handoff/base`` for the base revision, ``build/handoff/eco`` for the
-edge-pair ECO revision and ``build/handoff/pdet_1100`` for the 1.1 GHz speed
-grade. The folders hold the same files.
+edge-pair ECO revision, ``build/handoff/metal`` for the metal-only revision of
+the same change and ``build/handoff/pdet_1100`` for the 1.1 GHz speed grade.
+The folders hold the same files, and the metal revision's also holds the
+record of its changed layers.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +48,13 @@ grade. The folders hold the same files.
    * - ``pdet_timing.txt``
      - worst setup and hold of each clock, mode and corner, from the
        hand-off files read back alone
+   * - ``pdet_spares.tsv``
+     - spare map. One line for each spare cell with its group, master,
+       place, state (unused, or used by the metal revision), clock and scan
+       chain position
+   * - ``pdet_changed_layers.txt``
+     - metal revision only: spares used and left, nets rerouted, the changed
+       metal and cut layers with their mask count, and the layers held
 
 Two instances
 -------------
@@ -442,3 +451,22 @@ The top grid's share of the 2 % drop limit shrinks with the grade: at most
 0.394 % (2.5 mV) on VDD and 0.815 % (5.1 mV) on VSS up to the straps of each
 instance, if the SoC holds its cells to the same 2 %. ``lite_clk`` must still
 rise with every second ``clk`` rising edge.
+
+Spare cells and the metal revision
+----------------------------------
+
+Every layout, the speed grade's included, carries 37 spare-cell groups
+(*pdet specification*, section Spare cells and the metal revision), and the
+spare map of each comes with its hand-off folder. A late change is made with
+them in metal alone, on the layout as delivered.
+
+The edge-pair change is delivered in two forms with the same function, proved
+equal to the same patched RTL. The ECO revision adds 15 cells and keeps
+macros, pins, clock tree and grid, so it replaces the base revision while the
+base layers are still open. The metal revision changes no cell, fill
+included, and only the wiring on M1 to M7, so it replaces the base revision
+once the base layers are made: only the masks that its changed-layers record
+lists are made again. Both keep the base revision's ports, pins, pin order,
+outline and clock tree, and their views replace the base revision's without a
+change at the top.
+

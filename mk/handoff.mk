@@ -1,11 +1,15 @@
 # hand-off of each revision into its own folder
-# The edge-pair revision has a layout folder of its own, made by the ECO stage.
+# The edge-pair and metal revisions have layout folders of their own, made by
+# their stages. Every revision gets its spare map; the metal revision also
+# gets the record of its changed layers.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_FLOW_base = $(FLOW_DIR)
 HANDOFF_FLOW_eco = $(BUILD)/eco/flow
-HANDOFF_REVISIONS = base eco
+HANDOFF_FLOW_metal = $(BUILD)/metal/flow
+HANDOFF_REVISIONS = base eco metal
 HANDOFF_NAME_base ?= base
 HANDOFF_NAME_eco ?= eco
+HANDOFF_NAME_metal ?= metal
 
 # $(call HANDOFF_RULES,REVISION)
 # The constraints are read back with the hand-off files alone at every corner,
@@ -25,6 +29,9 @@ handoff-$(1): $(foreach corner,$(CORNERS),$(HANDOFF_FLOW_$(1))/views/pdet_$(corn
 	cp $(addprefix $(HANDOFF_FLOW_$(1))/views/,pdet.lef pdet.v pdet.spef) $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/
 	cp $(HANDOFF_FLOW_$(1))/final.gds $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet.gds
 	$(PYTHON) flow/pin_order.py $(HANDOFF_FLOW_$(1))/final.def $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_pins.txt
+	$(PYTHON) flow/spare_map.py $(HANDOFF_FLOW_$(1))/final.def $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_spares.tsv \
+	  $(if $(filter metal,$(1)),--used $(HANDOFF_FLOW_$(1))/metal_spares.txt)
+	$(if $(filter metal,$(1)),cp $(HANDOFF_FLOW_$(1))/reports/metal.txt $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_changed_layers.txt)
 	$(PYTHON) flow/check_pin_order.py --selftest $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_pins.txt $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet.lef
 	sed '0,/-reference_pin \[get_pins {/s//&no_such_register_/' $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_func.sdc > $(HANDOFF_FLOW_$(1))/reports/handoff_bad.sdc
 	if export PDET_HANDOFF=$(HANDOFF_DIR)/$(HANDOFF_NAME_$(1)) PDET_MODE=func PDET_CORNER=SS PDET_HANDOFF_SDC=$(HANDOFF_FLOW_$(1))/reports/handoff_bad.sdc \
@@ -37,8 +44,8 @@ handoff-$(1): $(foreach corner,$(CORNERS),$(HANDOFF_FLOW_$(1))/views/pdet_$(corn
 		> $(HANDOFF_DIR)/$(HANDOFF_NAME_$(1))/pdet_timing.txt
 endef
 
-$(foreach revision,base eco,$(eval $(call HANDOFF_RULES,$(revision))))
+$(foreach revision,base eco metal,$(eval $(call HANDOFF_RULES,$(revision))))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-.PHONY: handoff-base handoff-eco
+.PHONY: handoff-base handoff-eco handoff-metal

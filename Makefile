@@ -101,9 +101,12 @@ $(FLOW_DIR)/7_route.odb: $(call sum,flow/route.tcl $(FLOW_DIR)/6_cts.odb) $(FLOW
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_route.odb
 
 # The ECO reads its own copy of the routed database and rewrites final.* only
-# where setup or hold still fails; its report is written either way.
-$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+# where setup or hold still fails; its report is written either way. Its
+# functional setup is then timed again on the final wires, in a session of
+# its own.
+$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
 	$(call PNR,flow/eco.tcl)
+	$(call PNR,flow/eco_setup.tcl)
 
 $(FLOW_DIR)/final.gds: $(call sum,flow/gds.py) $(FLOW_DIR)/reports/eco.txt
 	$(PYTHON) flow/gds.py $(FLOW_DIR) 2>&1 | tee $(FLOW_DIR)/gds.log

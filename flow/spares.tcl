@@ -92,10 +92,10 @@ proc free {x y} {
 }
 
 # dense areas
-# The pair-enable registers count only inside field A, between the two bank
-# columns, whose east and west pin edges the capture bands stand on.
+# The pair-enable registers count only inside field A, between the first two
+# capture bands from the west, which face each other across it.
 lassign [lindex [lsort -integer -index 0 $bands] 0] field_a_west
-lassign [lindex [lsort -integer -index 0 $bands] end] - - field_a_east
+lassign [lindex [lsort -integer -index 0 $bands] 1] - - field_a_east
 set dense_kinds {
     pair_enable  {u_pairs.enable_q*}
     compare      {u_window.threshold* u_window.judge*}

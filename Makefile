@@ -197,12 +197,19 @@ $(VIEWS_DIR)/pdet_%.lib: $(call sum,flow/views.tcl) $(FLOW_DIR)/reports/eco.txt 
 SIGNOFF_FLAGS ?=
 ECO_FLOW = $(BUILD)/eco/flow
 
-signoff: handoff eco-equiv metal-equiv
-	signoff run signoff/pdet.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-base
-	signoff run signoff/pdet.toml -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-eco
-	signoff run signoff/pdet.toml -D variant=metal $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet-metal
-	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
+# Each sign-off run is a target of its own, so that make -j 2 runs two at a time
+# once the layouts are built.
+SIGNOFF_RUNS = pdet-base pdet-eco pdet-metal pdet_1100
+SIGNOFF_CONFIG_pdet-base = signoff/pdet.toml
+SIGNOFF_CONFIG_pdet-eco = signoff/pdet.toml -D variant=eco
+SIGNOFF_CONFIG_pdet-metal = signoff/pdet.toml -D variant=metal
+SIGNOFF_CONFIG_pdet_1100 = signoff/pdet_1100.toml
+
+signoff: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 	$(MAKE) own-checks own-checks-eco own-checks-metal grade-own-checks
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%: handoff eco-equiv metal-equiv
+	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
 own-checks: $(FLOW_DIR)/final.def
@@ -218,7 +225,7 @@ own-checks-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/clocks_ports.txt $(BUI
 	$(MAKE) xprop XPROP_NETLIST=$(ECO_FLOW)/final.v XPROP_DIR=$(BUILD)/eco/xprop XPROP_DESIGN=$(BUILD)/eco/design.json
 
 .PHONY: own-checks own-checks-eco
-.PHONY: handoff signoff
+.PHONY: handoff signoff $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 # rules kept in their own files
 include $(sort $(wildcard mk/*.mk))

@@ -165,6 +165,26 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router; deck DRC pass
      - 6,336.0, 6,336.1 and 6,364.2 (final, with taps)
 
+   * - `r16 <r16_spare_groups.rst>`_
+     - dad24ab
+     - base with spare groups, to the route and ECO stages
+     - +37.2 func SS setup at route (flow)
+     - 0
+     - +9.8 ps func FF at route (flow), before the ECO stage
+     - 30 after repair, routed with no violation
+     - 0 router
+     - 6,447.1 (final, with taps, in r18)
+
+   * - `r17 <r17_metal_revision.rst>`_
+     - fc395f4
+     - metal revision, eight runs of its stage; frozen check on a bad start
+     - +96.2 on the changed register inputs at SS (flow)
+     - 0
+     - +46.3 ps on the changed register inputs at FF (flow)
+     - none on the changed nets
+     - 372 router violations in the first run, 0 in the last
+     - as the base
+
 ``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
 layout of the base revision in r09, ``pdet_eco_area.png`` the part of the
 ECO revision's layout that r10 edited, and ``pdet_1100_route.png`` the routed

@@ -6,9 +6,9 @@ layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
 (0.63 V, 100 C), TT and FF in a functional and a scan-shift mode. The SoC
 carries two instances, one for each forward camera. What the ports do is
 given in *pdet interface*. This document gives what integration must know and
-keep. Figures are those of the base revision in run r09, unless another run
-is named, and those of the ECO revision and of the 1.1 GHz speed grade are
-given at the end.
+keep. Figures are those of the base revision in run r18, the clean build of
+release 1.2, unless another run is named, and those of the ECO and metal
+revisions and of the 1.1 GHz speed grade are given at the end.
 
 Hand-off
 --------
@@ -87,18 +87,18 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 200 MHz
-     - 322.2 / 191.9 ps
-     - 12.5 ps
+     - 316.1 / 186.3 ps
+     - 22.0 ps
    * - ``lite_clk``
      - 500 MHz, rising with every second ``clk`` rising edge
      - 200 MHz
-     - 328.9 / 193.2 ps
-     - 19.9 ps
+     - 304.8 / 179.9 ps
+     - 17.9 ps
    * - ``link_clk``
      - 800 MHz, asynchronous to the other two
      - 200 MHz
-     - 234.9 / 145.1 ps
-     - 2.9 ps
+     - 259.6 / 159.5 ps
+     - 2.4 ps
 
 Paths between ``clk`` and ``lite_clk`` are timed as synchronous. The SoC must
 deliver the two at the ports within 30 ps of each other, in either direction,
@@ -204,23 +204,23 @@ own extraction. At FF, the corner that sets the hold margin, sign-off gives:
      - worst hold slack at FF
      - where
    * - every path of the functional mode
-     - 12.8 ps
-     - a scan-input hop inside ``g_bank[5]``, which the functional mode
-       times too
+     - 7.6 ps
+     - the input ``link_in_data[364]`` to its stage-1 register
    * - registers to output ports
-     - 50.9 ps
-     - ``link_out_data[215]``
+     - 50.1 ps
+     - ``link_out_data[410]``
    * - every path of the shift mode
-     - 12.8 ps
-     - the same scan hop
+     - 11.3 ps
+     - a scan hop
 
 Input ports are among the paths of the first row, so they keep at least
-12.8 ps. On the flow's own extraction the link inputs keep 20.0 ps and the
-stream and configuration inputs 27.7 ps (``make hold-report``). In r08
-sign-off's extraction read up to 5 ps less on the link inputs than the flow's.
-The top therefore has at least 12.8 ps for its own clock skew to the inputs
-beyond the block's 8 ps hold uncertainty. At TT the worst hold is 22.4 ps and
-at SS 37.6 ps.
+7.6 ps. The flow repairs them to 12 ps on its own extraction, and sign-off's
+extraction reads up to 5 ps less on the link inputs (r08, and r18 again).
+The top therefore has at least 7.6 ps for its own clock skew to the link
+inputs beyond the block's 8 ps hold uncertainty. On the r09 layout the flow's
+extraction gave the stream and configuration inputs 27.7 ps
+(``make hold-report``), which r18 did not run. At TT the worst hold is
+16.4 ps and at SS 30.9 ps.
 
 Pins and layers
 ---------------
@@ -321,7 +321,7 @@ matches nothing, on an ideal clock, on a port with neither a delay nor a
 bound, on an unconstrained endpoint of the functional mode and on a failing
 path. ``make handoff`` first runs it on a copy that names a missing register,
 which must fail. Fill and tap cells have no Liberty view and link as empty
-boxes. On the r09 layout the worst slack of each mode and corner reads:
+boxes. On the r18 layout the worst slack of each mode and corner reads:
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +330,26 @@ boxes. On the r09 layout the worst slack of each mode and corner reads:
      - sign-off (ps)
      - hand-off files (ps)
    * - setup, functional, SS / TT / FF
-     - 34.3 / 176.8 / 250.8
-     - 26.6 / 175.4 / 249.8
+     - 17.0 / 185.5 / 261.0
+     - 10.6 / 186.5 / 262.5
    * - hold, functional, SS / TT / FF
-     - 37.6 / 22.4 / 12.8
-     - 37.9 / 22.6 / 13.0
-   * - setup, shift, SS / TT / FF
-     - 2,170.4 / 2,235.4 / 2,270.0
-     - 2,172.3 / 2,236.9 / 2,271.2
-   * - hold, shift, SS / TT / FF
-     - 37.6 / 22.4 / 12.8
-     - 37.9 / 22.6 / 13.0
+     - 30.9 / 16.4 / 7.6
+     - 32.8 / 21.5 / 12.3
+   * - setup, shift, SS
+     - 2,195.3
+     - 2,197.5
+   * - hold, shift, FF
+     - 11.3
+     - 12.3
+
+The hand-off files read the link input ``link_in_data[364]`` 4.7 ps better
+at FF than sign-off does, so a top should budget hold at the inputs with
+sign-off's 7.6 ps.
 
 The differences come from the parasitics. ``pdet.spef`` is the layout tool's
 extraction, which gave 4.6 % more net capacitance than sign-off's own
-extraction on the r08 layout, so the worst setup at SS reads 7.7 ps lower
-here. On the r08 layout, where the comparison was made in full, the hand-off
+extraction on the r08 layout, so the worst setup at SS reads lower here
+(7.7 ps on r08, 6.4 ps on r18). On the r08 layout, where the comparison was made in full, the hand-off
 constraints on sign-off's extraction gave sign-off's figures within 1.2 ps on
 every path inside the block. On the ports the single reference register moved
 the figures by up to 4 ps, and the worst link-input hold at FF read 6.1 ps
@@ -356,46 +360,54 @@ they take for a hold check at an output. With the same files of the r08
 layout the worst output hold at FF read 52 ps in a standalone OpenSTA and
 43 ps in the layout tool, against sign-off's 50.1 ps.
 
-ECO revision
-------------
+ECO and metal revisions
+-----------------------
 
-The ECO revision (run r10) keeps ports, pins, pin order, outline and clock
-tree, and its macros and grid are those of the base revision, as sign-off's
-frozen check confirms. Its views replace the base revision's without a
-change at the top. It differs in 15 gates of the pair-enable logic, which add
-no clock sink and no scan flop. Its figures are:
+The ECO revision keeps ports, pins, pin order, outline and clock tree, and
+its macros and grid are those of the base revision, as sign-off's frozen
+check confirms. It differs in 15 gates of the pair-enable logic, which add no
+clock sink and no scan flop. The metal revision keeps all that and every cell
+in its place, fill included, and differs only in the wiring of 40 nets on M1
+to M7, which connect 17 spare cells. The views of either replace the base
+revision's without a change at the top. Their figures (run r18):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - base revision (r09)
-     - ECO revision (r10)
+     - base revision
+     - ECO revision
+     - metal revision
    * - setup, functional, SS / TT / FF
-     - 34.3 / 176.8 / 250.8 ps
-     - 34.3 / 176.6 / 250.8 ps
+     - 17.0 / 185.5 / 261.0 ps
+     - 17.0 / 186.9 / 260.9 ps
+     - 17.0 / 185.4 / 260.9 ps
    * - worst hold at FF, functional mode and outputs
-     - 12.8 ps, 50.9 ps
-     - 12.8 ps, 50.9 ps
+     - 7.6 ps, 50.1 ps
+     - 7.6 ps, 50.1 ps
+     - 7.6 ps, 50.1 ps
    * - insertion delay at SS: clk, lite_clk, link_clk
-     - 322.2, 328.9, 234.9 ps
-     - 322.3, 328.9, 234.9 ps
+     - 316.1, 304.8, 259.6 ps
+     - 316.1, 304.8, 259.6 ps
+     - 316.1, 305.2, 259.6 ps
    * - static drop, VDD / VSS
      - 1.466 % / 1.081 %
      - 1.466 % / 1.081 %
+     - 1.466 % / 1.081 %
    * - power at SS on the workload
-     - 89.47 mW
-     - 89.46 mW
+     - 89.62 mW
+     - 89.62 mW
+     - 89.62 mW
 
-The two revisions are therefore interchangeable at the ports, and a top
-closed with one holds with the other within these figures. The hand-off
-folders ``build/handoff/base`` and ``build/handoff/eco`` hold the same files
-for each.
+The three revisions are therefore interchangeable at the ports, and a top
+closed with one holds with the others within these figures. The hand-off
+folders ``build/handoff/base``, ``build/handoff/eco`` and
+``build/handoff/metal`` hold the same files for each.
 
 Speed grade at 1.1 GHz
 ----------------------
 
-The grade ``pdet_1100`` (run r15) is the base revision's RTL laid out again
+The grade ``pdet_1100`` (run r18) is the base revision's RTL laid out again
 for a 0.909 ns ``clk`` on the same outline, floorplan, pins, grid and scan
 chains. It replaces the base revision at the same place in the SoC floorplan
 with no change at the top: ``make handoff`` checks its pin order file
@@ -411,8 +423,8 @@ What differs at the ports:
    :header-rows: 1
 
    * - item
-     - base revision (r09)
-     - 1.1 GHz grade (r15)
+     - base revision (r18)
+     - 1.1 GHz grade (r18)
    * - ``clk`` / ``lite_clk`` in the functional mode
      - 1.0 GHz / 500 MHz
      - 1.1 GHz (0.909 ns) / 550 MHz (1.818 ns)
@@ -427,17 +439,17 @@ What differs at the ports:
      - as given above
      - the same
    * - mean insertion delay at SS: ``clk``, ``lite_clk``, ``link_clk``
-     - 322.2, 328.9, 234.9 ps
-     - 315.2, 305.9, 249.6 ps
+     - 316.1, 304.8, 259.6 ps
+     - 322.4, 310.2, 248.4 ps
    * - at FF
-     - 191.9, 193.2, 145.1 ps
-     - 186.3, 178.8, 150.8 ps
+     - 186.3, 179.9, 159.5 ps
+     - 190.4, 180.5, 146.5 ps
    * - worst hold at FF inside the block, and at the outputs
-     - 12.8 ps, 50.9 ps
-     - 12.0 ps (a ``link_in_data`` input), 52.5 ps
+     - 7.6 ps (the input ``link_in_data[364]``), 50.1 ps
+     - 11.2 ps, 55.8 ps
    * - power at SS on the workload
-     - 89.47 mW, SRAMs at 33.5 mW stated
-     - 97.72 mW, SRAMs at 36.85 mW stated
+     - 89.62 mW, SRAMs at 33.5 mW stated
+     - 97.85 mW, SRAMs at 36.85 mW stated
    * - static drop at SS, VDD / VSS
      - 1.466 % / 1.081 %
      - 1.606 % (10.1 mV) / 1.185 % (7.5 mV)
@@ -455,9 +467,9 @@ rise with every second ``clk`` rising edge.
 Spare cells and the metal revision
 ----------------------------------
 
-Every layout, the speed grade's included, carries 37 spare-cell groups
-(*pdet specification*, section Spare cells and the metal revision), and the
-spare map of each comes with its hand-off folder. A late change is made with
+Every layout carries spare-cell groups, 37 in the 1.0 GHz layouts and 36 in
+the speed grade's (*pdet specification*, section Spare cells and the metal
+revision), and the spare map of each comes with its hand-off folder. A late change is made with
 them in metal alone, on the layout as delivered.
 
 The edge-pair change is delivered in two forms with the same function, proved
@@ -466,7 +478,7 @@ macros, pins, clock tree and grid, so it replaces the base revision while the
 base layers are still open. The metal revision changes no cell, fill
 included, and only the wiring on M1 to M7, so it replaces the base revision
 once the base layers are made: only the masks that its changed-layers record
-lists are made again. Both keep the base revision's ports, pins, pin order,
+lists are made again, 13 of them in r18 (M1 to M7 and V1 to V6). Both keep the base revision's ports, pins, pin order,
 outline and clock tree, and their views replace the base revision's without a
 change at the top.
 

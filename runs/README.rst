@@ -185,7 +185,20 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 372 router violations in the first run, 0 in the last
      - as the base
 
+   * - `r18 <r18_release_1_2.rst>`_
+     - b792f49, clean build
+     - base, ECO, metal and 1.1 GHz grade, recorded and release runs, own checks
+     - +17.0 (1.0 GHz revisions), +27.0 (grade) worst at sign-off
+     - 0
+     - +7.6 ps (1.0 GHz), +11.2 ps (grade) func FF
+     - 30 (base) and 3 (grade) after repair, routed with no violation
+     - 0 router; deck DRC pass
+     - 6,447.1 (base, metal), 6,447.3 (ECO), 6,508.0 (grade), final with taps
+
 ``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
-layout of the base revision in r09, ``pdet_eco_area.png`` the part of the
-ECO revision's layout that r10 edited, and ``pdet_1100_route.png`` the routed
-layout of the 1.1 GHz grade in r13 and r15 (``make grade-route-picture``).
+layout of the base revision in r18 (``make route-picture``),
+``pdet_eco_area.png`` the part of the ECO revision's layout that r10 edited,
+``pdet_1100_route.png`` the routed layout of the 1.1 GHz grade in r18
+(``make grade-route-picture``), and ``pdet_metal_area.png`` the pair-enable
+area of the metal revision in r18, with the spares that it used picked out
+(``make metal-picture``).

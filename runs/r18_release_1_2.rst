@@ -1,0 +1,225 @@
+r18: the clean build of release 1.2
+===================================
+
+A fresh clone at commit b792f49, beside the locked copy of the limits and
+testbench, with an empty build folder, ran::
+
+    make handoff eco-equiv metal-equiv THREADS=8
+    make -j2 signoff THREADS=8 SIGNOFF_FLAGS="--record -j 7"
+
+from 18:56:32 to 20:17:33 (81 minutes), both exit 0. The first command built
+the base revision, the ECO and metal revisions and the 1.1 GHz grade to GDS
+with their hand-off views and proved the ECO and metal netlists equal to the
+patched RTL and to the patched synthesis (19 minutes). The second found them
+up to date, ran the four recorded sign-off runs two at a time (32 and 30
+minutes a pair) and then the own checks. Only ``runs/signoff.csv`` changed in
+the clone: the rows of the three layouts that changed were written again, and
+the metal revision's 23 figures added. The file was committed (df98f2c), the
+clone brought up to that commit, and the release runs followed on the same
+build, two at a time.
+
+Sign-off
+--------
+
+Recorded runs::
+
+    SIGNOFF PASS pdet-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdet-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdet-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdet_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release runs, lock and record judged::
+
+    RELEASE_LINES
+
+The metal revision's frozen check compared 13 items with the base revision's
+final layout and found no change: ports, pins, pin order, outline, clock tree,
+placement, base layers, and the layers V7, M8, V8, M9, V9 and Pad. Its goals
+read ``cells_added`` 0, ``cells_removed`` 0, ``cells_moved`` 0 and
+``cells_resized`` 0, with 40 nets rerouted. The ECO revision added 15 cells
+and removed 15, 15 of 200, with 66 nets rerouted.
+
+The layouts, by their hashes (sha256), the same in the clone and in the
+working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/flow/final.def``
+     - ``2d2cbcd30e7c9b1a8b74f7d3481620508ff0ed21a2610030bdda0d776629462e``
+   * - ``build/eco/flow/final.def``
+     - ``39cf4685c7dc523ea3e7bf669a7802f860e7e4fbea6c1e5d11b41be0edd8975e``
+   * - ``build/metal/flow/final.def``
+     - ``e1f2246efe17dc8ad349581a67f750ced2469bd52e2044b41ed4b48d1e5f7b4d``
+   * - ``build/pdet_1100/flow/final.def``
+     - ``57ee5a16ef13858de6362cfdc17bf78ca7e0b388f45b7ea5510fef3e6ea5e5cd``
+
+Against the 1.1 layouts
+-----------------------
+
+The base revision and the grade, against the same revisions of release 1.1
+(r15, whose base layout is that of r09). Timing is sign-off's, at 1.0 GHz for
+the base revision and 0.909 ns for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, 1.1 (r15)
+     - base, 1.2
+     - grade, 1.1 (r15)
+     - grade, 1.2
+   * - setup, func, SS / TT / FF (ps)
+     - +34.3 / +176.8 / +250.8
+     - +17.0 / +185.5 / +261.0
+     - +37.0 / +162.9 / +225.0
+     - +27.0 / +171.9 / +230.2
+   * - hold, func, SS / TT / FF (ps)
+     - +37.6 / +22.4 / +12.8
+     - +30.9 / +16.4 / +7.6
+     - +33.4 / +20.6 / +12.0
+     - +31.6 / +19.7 / +11.2
+   * - shift, setup at SS / hold at FF (ps)
+     - +2,170.4 / +12.8
+     - +2,195.3 / +11.3
+     - +2,173.4 / +12.1
+     - +2,175.0 / +11.7
+   * - worst slew at SS (ps, limit 320)
+     - 289.3
+     - 316.2
+     - 318.5
+     - 316.8
+   * - placed cells
+     - 39,030
+     - 40,291
+     - 38,288
+     - 40,677
+   * - spare groups, cells, flops
+     - none
+     - 37, 463, 19
+     - none
+     - 36, 450, 18
+   * - standard-cell area, utilization
+     - 6,336.0 um2, 54.15 %
+     - 6,447.1 um2, 54.35 %
+     - 6,364.2 um2, 54.20 %
+     - 6,508.0 um2, 54.47 %
+   * - SLVT share
+     - 6.0 %
+     - 5.8 % of 40,291
+     - 8.4 %
+     - 10.7 % of 40,677
+   * - leakage at SS, power on the workload at SS
+     - 2.26 mW, 89.47 mW
+     - 2.26 mW, 89.62 mW
+     - 2.33 mW, 97.72 mW
+     - 2.41 mW, 97.85 mW
+   * - static drop, VDD / VSS
+     - 1.466 % / 1.081 %
+     - 1.466 % / 1.081 %
+     - 1.606 % / 1.185 %
+     - 1.606 % / 1.185 %
+   * - scan chains (flops)
+     - 1,153 to 1,203 (4.34 %)
+     - 1,156 to 1,205 (4.24 %)
+     - 1,153 to 1,203 (4.34 %)
+     - 1,155 to 1,205 (4.33 %)
+   * - hold cells (of them HB delay cells)
+     - 2,166 (2,101)
+     - 2,885 (2,812)
+     - 2,288 (2,223)
+     - 3,357 (3,321)
+   * - clock tree slew, skew (ps)
+     - 43.6, 77.6
+     - 44.8, 96.9
+     - 46.7, 56.9
+     - 48.8, 44.4
+
+The spares take 0.76 % of the base revision's standard-cell area (44.1 um2)
+and 0.73 % of the grade's (42.8 um2). Utilization rose by 0.20 and 0.27
+points, more than the spares alone, because repair and hold cells also grew.
+The grade's worst slew fell from 318.5 to 316.8 ps. The base revision's rose
+from 289.3 to 316.2 ps, on a repair buffer (``rebuffer2600``).
+
+Setup fell by 17.3 ps on the base revision and by 10.0 ps on the grade. In
+both, the worst path runs through an accumulator's adder chain into a
+register that the shift mode's hold repair had given a delay cell (r16 and
+the commit that added ``flow/eco_setup.tcl``). Before that stage, sign-off
+read +2.1 ps on the base revision and -3.5 ps on the grade. The stage found 5
+and 1 ends under 10 ps on the final wires and mended them with 16 and 2
+changed cells. The worst functional hold at FF fell from 12.8 to 7.6 ps on
+the base revision, on the input ``link_in_data[364]``: the flow repairs to
+12 ps on its own extraction, and sign-off's reads up to 5 ps less on the link
+inputs, as in r08.
+
+The hold cells grew by 719 on the base revision and by 1,069 on the grade.
+``make hold-report`` on the base layout (run in the working build, whose
+``final.def`` has the same hash) puts the growth in two classes against r09:
+"other" went from 575 buffers to 1,261, on accumulator, bank-capture,
+window and stream-out registers whose endpoints mostly meet the 12 ps margin
+without them on the final wires (55 of 1,512 ends below it), and macro input
+pins from 37 to 116. Which stage placed them, and whether the spare flops'
+chain positions play a part, was not traced. Scan-in paths (547) and the
+inputs (618 and 308) took about what they took in r09.
+
+Hand-off and own checks
+-----------------------
+
+Each of ``build/handoff/base``, ``eco``, ``metal`` and ``pdet_1100`` holds
+the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone constraints
+of both modes read back alone at every corner, pin order and the spare map
+(``pdet_spares.tsv``: 463 cells in 37 groups, 450 in 36 for the grade), and
+``metal`` also the record of its changed layers. Every pin order file passed
+against its own LEF after its three bad copies had failed, and the grade's
+also against the base revision's LEF. The metal revision's spare map lists
+its 17 used spares as used.
+
+The own checks, on each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base, ECO and metal
+     - grade
+   * - floorplan, spares and scan
+     - passed: chains of 1,156 to 1,205 flops (4.24 %); 37 groups, 463
+       cells, 19 flops; the metal revision with its 17 used spares listed
+     - passed: 1,155 to 1,205 (4.33 %); 36 groups, 450 cells, 18 flops
+   * - SLVT share
+     - 5.8 % of 40,291 cells
+     - 10.7 % of 40,677
+   * - port-register clocks at SS
+     - ``clk`` 303.7 ps mean, 11.5 ps off (50 allowed); ``lite_clk`` 304.2,
+       16.9 (20.5 on the metal revision); ``link_clk`` 249.6, 4.3
+     - ``clk`` 323.3, 17.5 (45.5); ``lite_clk`` 309.9, 17.1; ``link_clk``
+       242.4, 6.4
+   * - scan shift
+     - PASS on all eight chains of each, after the broken copy failed
+     - PASS
+   * - four-state reset
+     - PASS on the RTL and each final netlist, no unknown control output
+       over 4,505 ``clk`` samples
+     - PASS
+
+The metal revision
+------------------
+
+The metal stage in the clean build gave the figures of r17's last run: 14
+gates and 3 buffers from spares, 40 nets rerouted with 854.6 um of new wire
+and no router violation, 13 masks changed (M1 to M7, V1 to V6), and every
+layer from V7 up held. On the changed register inputs setup went from
++181.1 to +96.2 ps at SS and hold from +33.3 to +46.3 ps at FF; the bank
+access cycle kept +650.1 ps and its one gate. Sign-off's electrical check
+found no changed net over its limits; the worst slew of a changed net in the
+stage's own report is 193.0 ps.
+
+Not run
+-------
+
+``make worst-paths`` was not run, and ``make hold-report`` only on the
+working build, as above. A gate-level simulation beyond sign-off's gatesim was not run. The
+routing of the metal revision's changed nets was not tried with a spare mix
+other than the plan's.

@@ -186,7 +186,9 @@ The own checks, on each final layout:
      - grade
    * - floorplan, spares and scan
      - passed: chains of 1,156 to 1,205 flops (4.24 %); 37 groups, 463
-       cells, 19 flops; the metal revision with its 17 used spares listed
+       cells, 19 flops, by zone 4 in the front end, 6 in field A, 7 in
+       field B, 6 in the window zone and 14 under the macro columns; the
+       metal revision with its 17 used spares listed
      - passed: 1,155 to 1,205 (4.33 %); 36 groups, 450 cells, 18 flops
    * - SLVT share
      - 5.8 % of 40,291 cells
@@ -216,8 +218,17 @@ access cycle kept +650.1 ps and its one gate. Sign-off's electrical check
 found no changed net over its limits; the worst slew of a changed net in the
 stage's own report is 193.0 ps.
 
-Not run
--------
+Not run, and weak points
+------------------------
+
+The spare check's channel rule was seen to work only on made-up boxes, since
+this floorplan has no gap under 10 um between macro halos. The check holds
+each spare flop to an ungated clock port, but not to its zone's clock. A
+deleted group is caught by the gap it leaves in the numbering, so the loss of
+the last group would pass unless the 40 um reach rule trips. The farthest
+free point lies 37.7 um from a group on the final base layout (37.8 um on the
+grade's), in the south-west corner, where legalization moved the nearest
+group out of the link stage's region.
 
 ``make worst-paths`` was not run, and ``make hold-report`` only on the
 working build, as above. A gate-level simulation beyond sign-off's gatesim was not run. The

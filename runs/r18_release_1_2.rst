@@ -218,6 +218,84 @@ access cycle kept +650.1 ps and its one gate. Sign-off's electrical check
 found no changed net over its limits; the worst slew of a changed net in the
 stage's own report is 193.0 ps.
 
+The stage's timing of the touched paths, before
+(``reports/metal_timing_before.txt``)::
+
+    paths            corner check  slack (ps)  cells  worst end
+    changed inputs   slow  setup      181.1      9  u_pairs.enable_q[6]$_DFF_P_/D
+    changed inputs   slow  hold        81.3      1  u_pairs.enable_q[4]$_DFF_P_/D
+    changed inputs   fast  setup      585.9     11  u_pairs.enable_q[6]$_DFF_P_/D
+    changed inputs   fast  hold        33.3      1  u_pairs.enable_q[4]$_DFF_P_/D
+    tapped nets      slow  setup      181.1      9  u_pairs.enable_q[6]$_DFF_P_/D
+    tapped nets      slow  hold        81.3      1  u_pairs.enable_q[4]$_DFF_P_/D
+    tapped nets      fast  setup      585.9     11  u_pairs.enable_q[6]$_DFF_P_/D
+    tapped nets      fast  hold        33.3      1  u_pairs.enable_q[4]$_DFF_P_/D
+    bank access      slow  setup      650.1      1  g_bank[0].u_wport.capture[161]$_DFF_P_/D
+    bank access      slow  hold        35.0      1  g_bank[5].u_wport.capture[105]$_DFF_P_/D
+    bank access      fast  setup      693.3      1  g_bank[0].u_wport.capture[162]$_DFF_P_/D
+    bank access      fast  hold        96.8      1  g_bank[5].u_wport.capture[105]$_DFF_P_/D
+
+and after (``reports/metal_timing_after.txt``)::
+
+    paths            corner check  slack (ps)  cells  worst end
+    changed inputs   slow  setup       96.2      9  u_pairs.enable_q[6]$_DFF_P_/D
+    changed inputs   slow  hold       107.2      3  u_pairs.enable_q[4]$_DFF_P_/D
+    changed inputs   fast  setup      539.3     11  u_pairs.enable_q[5]$_DFF_P_/D
+    changed inputs   fast  hold        46.3      3  u_pairs.enable_q[4]$_DFF_P_/D
+    tapped nets      slow  setup       96.2      9  u_pairs.enable_q[6]$_DFF_P_/D
+    tapped nets      slow  hold       107.2      3  u_pairs.enable_q[4]$_DFF_P_/D
+    tapped nets      fast  setup      539.3     11  u_pairs.enable_q[5]$_DFF_P_/D
+    tapped nets      fast  hold        46.3      3  u_pairs.enable_q[4]$_DFF_P_/D
+    bank access      slow  setup      650.1      1  g_bank[0].u_wport.capture[161]$_DFF_P_/D
+    bank access      slow  hold        35.0      1  g_bank[5].u_wport.capture[105]$_DFF_P_/D
+    bank access      fast  setup      693.0      1  g_bank[0].u_wport.capture[162]$_DFF_P_/D
+    bank access      fast  hold        96.8      1  g_bank[5].u_wport.capture[105]$_DFF_P_/D
+
+The worst slew at SS of every changed net (``reports/metal_slews.txt``;
+limit 320 ps)::
+
+    net                           slew (ps)   pins
+    _18914_                           181.1      3
+    _31840_                           132.6      2
+    _31842_                            27.2      2
+    _31843_                            21.9      2
+    _31845_                            22.6      2
+    _31846_                            89.3      2
+    _31849_                            36.5      2
+    metal_net0                         82.9      2
+    metal_net1                         38.2      2
+    metal_net10                        36.9      2
+    metal_net11                        29.5      2
+    metal_net12                        34.4      2
+    metal_net13                        41.8      2
+    metal_net2                         52.0      2
+    metal_net3                         41.3      2
+    metal_net4                         45.6      2
+    metal_net5                         23.2      2
+    metal_net6                         35.4      2
+    metal_net7                         22.5      2
+    metal_net8                         46.6      2
+    metal_net9                         28.0      2
+    metal_tap0                         95.9      2
+    metal_tap1                        193.0      2
+    metal_tap2                        105.8      2
+    net12850                          142.5     12
+    net12851                          113.3      5
+    net13800                           53.7      4
+    net14176                          108.9      5
+    net14506                          102.4      2
+    net719                            183.6     15
+    spare26_low                         1.2     13
+    spare27_low                         1.4     12
+    spare30_high                        0.7      4
+    spare30_low                         3.4      9
+    spare31_high                        0.6      4
+    spare31_low                         1.9     10
+    spare34_high                        0.7      6
+    spare34_low                         1.2     13
+    spare36_high                        0.8      6
+    spare36_low                         1.1     13
+
 Not run, and weak points
 ------------------------
 

@@ -30,7 +30,16 @@ Recorded runs::
 
 Release runs, lock and record judged::
 
-    RELEASE_LINES
+    SIGNOFF PASS pdet-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdet-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdet-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdet_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each judged ``lock`` (3 of 3 items) and ``record`` against the committed file
+(21, 22, 25 and 21 items). The base and ECO release runs ran side by side from
+20:17:59 to 20:42:31, then the metal revision's and the grade's until
+21:04:17. No file of the clone changed, and the four ``final.def`` files kept
+the hashes below.
 
 The metal revision's frozen check compared 13 items with the base revision's
 final layout and found no change: ports, pins, pin order, outline, clock tree,

@@ -59,7 +59,7 @@ typical-only views are estimates.
 
 | target | specification | base revision | ECO revision | metal revision | 1.1 GHz grade |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks recorded, RELEASE_BASE | PASS, 29 recorded, RELEASE_ECO | PASS, 29 recorded, RELEASE_METAL | PASS, 28 recorded, RELEASE_GRADE |
+| sign-off | SIGNOFF PASS | PASS, 28 checks recorded, 29 in the release run | PASS, 29 recorded, 30 in the release run | PASS, 29 recorded, 30 in the release run | PASS, 28 recorded, 29 in the release run |
 | setup, functional mode | met at SS, TT and FF | +17.0 / +185.5 / +261.0 ps | +17.0 / +186.9 / +260.9 ps | +17.0 / +185.4 / +260.9 ps | +27.0 / +171.9 / +230.2 ps at 0.909 ns |
 | hold, functional mode | met at every corner | +30.9 / +16.4 / +7.6 ps at SS / TT / FF | +30.9 / +16.4 / +7.6 ps | +30.9 / +16.4 / +7.6 ps | +31.6 / +19.7 / +11.2 ps |
 | setup and hold, shift mode | met at every corner | +2,195.3 ps at SS, +11.3 ps at FF | +2,195.3 ps, +11.3 ps | +2,195.3 ps, +11.3 ps | +2,175.0 ps, +11.7 ps |

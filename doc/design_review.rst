@@ -7,9 +7,10 @@ the project found in its own RTL and synthesis. R11 to R14 come from a second
 reading of the plan against the requirements, after the first layout. R15 to
 R19 come from a review of the plan's 1.1 GHz speed grade, after the grade's
 first layouts. R20 to R22 come from the review of the plan's spare cells and
-metal-only revision, and R23 to R26 from a second reading of that plan by a
-reviewer with no part in it, before the design work. Each was fixed in the plan or the design, and the
-specification carries the fix, unless the row gives the reason for none.
+metal-only revision, and R23 to R26 from a second, independent reading of
+that plan before the design work. Each was fixed in the plan or the design,
+and the specification carries the fix, unless the row gives the reason for
+none.
 Bench runs are named by their ``test`` setting.
 
 .. list-table::

@@ -158,7 +158,10 @@ register that the shift mode's hold repair had given a delay cell (r16 and
 the commit that added ``flow/eco_setup.tcl``). Before that stage, sign-off
 read +2.1 ps on the base revision and -3.5 ps on the grade. The stage found 5
 and 1 ends under 10 ps on the final wires and mended them with 16 and 2
-changed cells. The worst functional hold at FF fell from 12.8 to 7.6 ps on
+changed cells. A setup margin of 20 ps for the base revision's hold repair,
+as the grade has, was tried first and left the layout identical by hash: the
+delay cells come from the shift mode's repair, where setup has 5 ns to spare.
+The worst functional hold at FF fell from 12.8 to 7.6 ps on
 the base revision, on the input ``link_in_data[364]``: the flow repairs to
 12 ps on its own extraction, and sign-off's reads up to 5 ps less on the link
 inputs, as in r08.

@@ -167,8 +167,10 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
 
    * - `r16 <r16_spare_groups.rst>`_
      - dad24ab
-     - base with spare groups, to the route and ECO stages
-     - +37.2 func SS setup at route (flow)
+     - base with spare groups, to the route and ECO stages; sign-off of base,
+       metal and grade on the working build, and the functional setup stage
+     - +37.2 func SS setup at route (flow); at sign-off +2.1 (base) and
+       -3.5 (grade), then +17.0 and +27.0
      - 0
      - +9.8 ps func FF at route (flow), before the ECO stage
      - 30 after repair, routed with no violation

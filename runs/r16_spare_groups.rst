@@ -49,6 +49,52 @@ scratch folder with the gate at 40 tracks: detailed routing ended with no
 violation, and setup was +37.2 ps at SS and hold +9.8 ps at FF before the ECO
 stage. The gate now lets 40 tracks through.
 
+Sign-off on the first layouts with spares
+-----------------------------------------
+
+Whole sign-off runs on the working build, at commit fc395f4 and its
+uncommitted successors, before the clean build of r18:
+
+- Base revision (``-j 7``): every check passed but ``record``, which had no
+  row for the new figures yet. Setup at SS read +2.1 ps::
+
+      FAIL  record       20 of 21 items passed, 0 s
+              fail setup_slack_ns: 0.002099, recorded as 0.034327 (within 0.02)
+
+  The worst path runs from ``u_accumulate.done_row[0]`` through 14 full
+  adders to ``u_accumulate.total[174]``, and ends in ``hold18138``, an
+  HB3xp67 of 87.6 ps. By its number that cell came from the ECO stage's hold
+  repair in shift mode, the last 66 of the stage's 507 cells, where paths
+  between ``clk`` and ``lite_clk`` carry 38 ps of hold uncertainty and setup
+  has 5 ns to spare.
+- Metal revision: every check passed but ``record``, which had no row yet.
+  ``frozen`` passed its 13 items, and the goals read 0 cells added, removed,
+  moved and resized.
+- 1.1 GHz grade::
+
+      FAIL  slack        35 of 36 items passed, 339 s
+              fail setup/func/SS: -0.003496 ns (at least 0), u_accumulate.done_row[0]$_DFFE_PP_/QN to u_accumulate.total[142]$_DFF_P_/D; 1 of 22312 endpoints miss, by 0.003496 ns in all
+
+  That path ends in ``hold17806``, an HB3xp67 of 85.1 ps, the same cause.
+
+Two fixes failed first. A setup margin of 20 ps on the base revision's hold
+repair, as the grade has, left the layout identical by hash, since the shift
+mode's repair never sees functional setup. Timing functional setup again
+inside the ECO stage, with ``set_mode func`` after the shift mode, found no
+end under 10 ps, while a session of its own read -9.7 ps on the grade's
+path: the new mode had no timing corners of its own. The fix is a stage of
+its own, ``flow/eco_setup.tcl``, which found 5 ends under 10 ps on the base
+revision and 1 on the grade and mended them with 16 and 2 changed cells.
+Sign-off's slack check then read, on the same builds (``--only
+slack,corners,electrical,parasitics``)::
+
+    base:  setup_slack_ns=0.016997 hold_slack_ns=0.007565
+    grade: setup_slack_ns=0.027019 hold_slack_ns=0.011156
+
+and the ECO and metal revisions passed ``frozen``, ``equiv``, ``slack`` and
+``electrical`` with the same slacks. Their ``goals`` could not be judged in
+such partial runs, since the bench figures were not measured.
+
 Result
 ------
 

@@ -38,7 +38,8 @@ removes, moves or resizes no cell (runs r17 and r18). A new stage after the
 ECO stage times functional setup again on the final wires, because the
 shift mode's hold repair had put delay cells at the end of accumulator adder
 chains. The three 1.1 layouts change with this release, for the spares and
-that stage, so their figures below are new (r18 compares them with r15).
+that stage, so their figures below are new (r18 compares them with r15, the
+clean build of 1.1 at commit a14881a).
 Release 1.1 added the 1.1 GHz grade (r15), and 1.0.1 the hand-off pin order
 file and the end of the own checks' rebuild (r14).
 
@@ -109,7 +110,7 @@ on group count catches a missing group by the gap in the numbering, so the
 loss of the last group would pass it unless the reach rule trips. The grade's
 port budgets are the locked shares of its cycle (410, 365 and 820 ps); timed
 against the 1.0 GHz port delays of 450, 400 and 900 ps instead, the r13
-layout missed by 4.7 ps on the AXI4-Lite inputs (review finding R15), which
+layout (commit 303b3c3) missed by 4.7 ps on the AXI4-Lite inputs (review finding R15), which
 was not measured again on the r18 layout.
 
 ## Building and testing
@@ -130,7 +131,8 @@ eight chains, the four-state reset check, and the 1.1 GHz grade's synthesis,
 placement and early sign-off run on its placed DEF. Each project check runs
 first on its own bad case and must fail there. CI passed in a dry run from a
 clean clone with an empty HOME in 18.3 minutes at commit b792f49, beside the
-layout build of r18; release 1.1 took 15.0 minutes on an idle machine.
+layout build of r18; release 1.1 took 15.0 minutes at commit 855533c on an
+idle machine.
 
 `make place` stops after placement, and `make picture` and
 `make route-picture` draw the layout. `make grade-TARGET` makes any target

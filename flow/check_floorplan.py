@@ -77,6 +77,7 @@ SPARE_TILE_UM = 35.0
 SPARE_REACH_UM = 40.0
 SPARE_NEAR_UM = 20.0
 SPARE_LATTICE_UM = 2.0
+SPARE_ROW = re.compile(r"^spare(\d{2,})$")
 CHANNEL_UM = 10.0
 BAND_REGION = "bank_ports_"
 # areas that get two groups in their tile: name patterns, and whether only
@@ -256,6 +257,10 @@ class Def:
         if not boxes:
             return None
         return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+class CannotRun(Exception):
+    pass
 
 
 class Check:
@@ -789,6 +794,59 @@ def read_listing(path):
     return used, freed
 
 
+def read_spare_list(path):
+    """Groups of the spare stage's report, by number: listed place in um,
+    clock and whether the group holds a flop."""
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read the spare list {path}: {error.strerror}")
+    groups = {}
+    header = False
+    table = True
+    summary = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        where = f"{path} line {number}"
+        if not header:
+            if words[:1] != ["group"]:
+                raise CannotRun(f"{where} is not the spare list's header")
+            header = True
+            continue
+        if not words:
+            table = False
+            continue
+        if not table:
+            found = re.fullmatch(r"groups\s+(\d+), (\d+) with a flop", line.strip())
+            if found:
+                summary = (int(found.group(1)), int(found.group(2)))
+            continue
+        found = SPARE_ROW.match(words[0])
+        if not found or len(words) != 6 or words[3] not in CLOCKS + ("-",) or words[4] not in ("yes", "no"):
+            raise CannotRun(f"{where} is not a group: {line.strip()}")
+        try:
+            x, y = float(words[1]), float(words[2])
+        except ValueError:
+            raise CannotRun(f"{where} has no place: {line.strip()}")
+        group = int(found.group(1))
+        if group in groups:
+            raise CannotRun(f"{where} lists {words[0]} a second time")
+        if (words[3] == "-") != (words[4] == "no"):
+            raise CannotRun(f"{where} gives a clock without a flop or a flop without a clock")
+        groups[group] = {"x": x, "y": y, "clock": None if words[3] == "-" else words[3], "flop": words[4] == "yes"}
+
+    # the totals line guards against a list cut short
+    if not groups:
+        raise CannotRun(f"{path} lists no group")
+    if summary is None:
+        raise CannotRun(f"{path} has no line of totals (groups N, M with a flop)")
+    counted = (len(groups), sum(entry["flop"] for entry in groups.values()))
+    if summary != counted:
+        raise CannotRun(f"{path} lists {counted[0]} groups and {counted[1]} flops, its totals say {summary[0]} and {summary[1]}")
+    return groups
+
+
 def instance(design, name):
     """A listed name as the DEF spells it, with or without escaped brackets."""
     if name in design.components:
@@ -896,9 +954,15 @@ def fail_all(check, item, messages, most=8):
         check.fail(item, f"and {len(messages) - most} more of the kind")
 
 
-def check_spares(check, design, lef, used=(), freed=()):
+def check_spares(check, design, lef, spare_list, used=(), freed=()):
     core = core_box(design, lef)
     groups = spare_groups(design)
+
+    # groups against the spare stage's list
+    for number in sorted(set(spare_list) - set(groups)):
+        check.fail("spare list", f"spare{number:02d} is in the spare list but not in the DEF")
+    for number in sorted(set(groups) - set(spare_list)):
+        check.fail("spare list", f"spare{number:02d} is in the DEF but not in the spare list")
     if core is None or not groups:
         check.fail("spare count", "no rows in the DEF" if core is None else "no spare groups in the DEF")
         return
@@ -910,12 +974,12 @@ def check_spares(check, design, lef, used=(), freed=()):
     missing = sorted(set(range(max(groups) + 1)) - set(groups))
     if missing:
         check.fail("spare count", "groups missing from the numbering: " + ", ".join(f"spare{n:02d}" for n in missing))
-    evens = 0
     flops = 0
     for number, cells in sorted(groups.items()):
-        mix = SPARE_MIX + ((SPARE_FLOP,) if number % 2 == 0 else ())
-        evens += number % 2 == 0
         flops += "flop" in cells
+        if number not in spare_list:
+            continue
+        mix = SPARE_MIX + ((SPARE_FLOP,) if spare_list[number]["flop"] else ())
         for suffix, master in mix:
             name = cells.get(suffix)
             if name is None:
@@ -928,8 +992,6 @@ def check_spares(check, design, lef, used=(), freed=()):
         for name in sorted(cells.values()):
             if design.components[name]["x"] is None:
                 check.fail("spare count", f"{name} is not placed")
-    if flops != evens:
-        check.fail("spare count", f"{flops} spare flops for {evens} even groups")
 
     # group centres by zone
     centres = {}
@@ -937,7 +999,8 @@ def check_spares(check, design, lef, used=(), freed=()):
         boxes = [cell_box(design, lef, name) for name in cells.values() if design.components[name]["x"] is not None]
         if boxes:
             centres[number] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
-    check.note(f"spares: {len(groups)} groups, {sum(len(cells) for cells in groups.values())} cells, {flops} flops")
+    check.note(f"spares: {len(groups)} groups, {sum(len(cells) for cells in groups.values())} cells, {flops} flops; "
+               f"the list has {len(spare_list)} groups, {sum(entry['flop'] for entry in spare_list.values())} with a flop")
     slabs = zone_slabs(macros, core, design.units)
     zones = {number: next((zone for _, east, zone in slabs if x < east), slabs[-1][2]) for number, (x, _) in centres.items()}
     for west, east, zone in slabs:
@@ -1129,6 +1192,22 @@ def spare_faults(design, lef):
         else:
             bad.nets[net] = {"connections": [(inst, pin)], "layers": set()}
 
+    def remove_group(bad, number):
+        cells = set(groups[number].values())
+        for name in cells:
+            del bad.components[name]
+        flop = groups[number].get("flop")
+        if flop and (flop, "SI") in netlist.pin_net and (flop, "QN") in netlist.pin_net:
+            before = netlist.pin_net[(flop, "SI")]
+            after = netlist.pin_net[(flop, "QN")]
+            bad.nets[before] = dict(design.nets[before], connections=design.nets[before]["connections"] + design.nets[after]["connections"])
+            del bad.nets[after]
+        for net in {net for (inst, _), net in netlist.pin_net.items() if inst in cells}:
+            if net in bad.nets:
+                bad.nets[net] = dict(bad.nets[net], connections=[c for c in bad.nets[net]["connections"] if c[0] not in cells])
+        for net in (f"spare{number:02d}_high", f"spare{number:02d}_low"):
+            bad.nets.pop(net, None)
+
     # a logic gate near the middle group, with its input and output nets
     odd = sorted(number for number in groups if number % 2) or sorted(groups)
     middle = odd[len(odd) // 2]
@@ -1168,15 +1247,20 @@ def spare_faults(design, lef):
         faults.append((f"{flop} taken off chain {positions[flop][0]}, {before} joined to {after}", "spare flops", bad))
 
     bad = altered()
-    for name in groups[middle].values():
-        del bad.components[name]
-    for net in (f"spare{middle:02d}_high", f"spare{middle:02d}_low"):
-        bad.nets.pop(net, None)
+    remove_group(bad, middle)
     faults.append((f"spare{middle:02d} deleted", "spare count", bad))
+
+    # the numbering has no gap without the last group, so only the list
+    # catches its loss
+    bad = altered()
+    last = max(groups)
+    remove_group(bad, last)
+    faults.append((f"spare{last:02d}, the last group, deleted with the list unchanged", "spare list", bad))
+
     return faults
 
 
-def spare_selftest(path, platform):
+def spare_selftest(path, platform, spare_list, listing=((), ())):
     if not os.path.isfile(path):
         print(f"check_floorplan: cannot read {path}", file=sys.stderr)
         return 2
@@ -1186,7 +1270,7 @@ def spare_selftest(path, platform):
         return 2
     design = Def(path)
     check = Check()
-    check_spares(check, design, lef)
+    check_spares(check, design, lef, spare_list, *listing)
     for note in check.notes:
         print(note)
     for item, text in check.failures:
@@ -1198,7 +1282,7 @@ def spare_selftest(path, platform):
     missed = 0
     for fault, item, bad in spare_faults(design, lef):
         check = Check()
-        check_spares(check, bad, lef)
+        check_spares(check, bad, lef, spare_list, *listing)
         caught = [text for found, text in check.failures if found == item]
         missed += not caught
         print(f"{fault}: {'caught by ' + item + ' (' + caught[0] + ')' if caught else 'NOT caught by ' + item}")
@@ -1206,7 +1290,7 @@ def spare_selftest(path, platform):
     return 1 if missed else 0
 
 
-def run(start_path, placed_path, flow, platform, listing=((), ())):
+def run(start_path, placed_path, flow, platform, spares, listing=((), ())):
     for path in (start_path, placed_path):
         if not os.path.isfile(path):
             print(f"check_floorplan: cannot read {path}", file=sys.stderr)
@@ -1225,7 +1309,7 @@ def run(start_path, placed_path, flow, platform, listing=((), ())):
         macros = check_macros(check, placed, lef, core)
         check_pins(check, placed, lef, core, macros)
     check_chains(check, placed, lef)
-    check_spares(check, placed, lef, *listing)
+    check_spares(check, placed, lef, spares, *listing)
     check_layers(check, placed, flow)
     for note in check.notes:
         print(note)
@@ -1255,15 +1339,26 @@ def main():
                         help="spare cells in use, one a line, and freed cells as 'freed NAME'")
     parser.add_argument("--spare-selftest", metavar="PLACED_DEF",
                         help="check the spares of a placed DEF, then copies of it with one fault each")
+    parser.add_argument("--spare-list", metavar="FILE",
+                        help="the spare stage's list of groups (reports/spares.rpt), needed by every spare check")
     args = parser.parse_args()
 
-    if args.spare_selftest:
-        return spare_selftest(args.spare_selftest, args.platform)
+    # every check but the floorplan self-test needs the spare list
+    case = os.path.join(root, "tests", "cases", "floorplan_bad")
+    try:
+        if args.selftest:
+            spares = read_spare_list(os.path.join(case, "spares.rpt"))
+        elif not args.spare_list:
+            raise CannotRun("no spare list given (--spare-list FILE)")
+        else:
+            spares = read_spare_list(args.spare_list)
+    except CannotRun as error:
+        print(f"check_floorplan: {error}", file=sys.stderr)
+        return 2
 
     if args.selftest:
-        case = os.path.join(root, "tests", "cases", "floorplan_bad")
         design = os.path.join(case, "placed.def")
-        status, failures = run(design, design, case, args.platform)
+        status, failures = run(design, design, case, args.platform, spares)
         with open(os.path.join(case, "expected.txt")) as text:
             expected = [line.strip() for line in text if line.strip()]
         missed = [item for item in expected if item not in {f[0] for f in failures}]
@@ -1278,7 +1373,10 @@ def main():
             print(f"check_floorplan: cannot read {args.spares_used}", file=sys.stderr)
             return 2
         listing = read_listing(args.spares_used)
-    status, _ = run(args.start, args.placed, args.flow, args.platform, listing)
+
+    if args.spare_selftest:
+        return spare_selftest(args.spare_selftest, args.platform, spares, listing)
+    status, _ = run(args.start, args.placed, args.flow, args.platform, spares, listing)
     return status
 
 

@@ -77,6 +77,7 @@ SPARE_TILE_UM = 35.0
 SPARE_REACH_UM = 40.0
 SPARE_NEAR_UM = 20.0
 SPARE_LATTICE_UM = 2.0
+ZONE_FLOPS = 16
 SPARE_ROW = re.compile(r"^spare(\d{2,})$")
 CHANNEL_UM = 10.0
 BAND_REGION = "bank_ports_"
@@ -1136,9 +1137,8 @@ def check_spares(check, design, lef, spare_list, used=(), freed=()):
     fail_all(check, "spare ties", untied)
     fail_all(check, "spare outputs", loaded)
 
-    # flops: chain, scan enable, ungated clock
+    # flops: chain and scan enable
     positions = netlist.positions()
-    clocks = {}
     for number, cells in sorted(groups.items()):
         name = cells.get("flop")
         if name is None:
@@ -1149,13 +1149,44 @@ def check_spares(check, design, lef, spare_list, used=(), freed=()):
         root = netlist.root(net) if net else None
         if root != ("port", "scan_en"):
             check.fail("spare flops", f"{name} SE is on {net or 'no net'}, which {root_text(root)}, not scan_en")
+
+    # flop clocks against their zones
+    # The zone is the clock port behind most of the 16 flops nearest the
+    # group's listed place, where the spare stage judged it. Legalization can
+    # move a group a row or two, at a zone's edge into the next zone.
+    voters = [(c["x"], c["y"], netlist.domain(name)) for name, c in design.components.items()
+              if c["x"] is not None and SCAN_CELL.match(c["master"]) and not SPARE.match(name)]
+    clocks = {}
+    for number, cells in sorted(groups.items()):
+        name = cells.get("flop")
+        if name is None or number not in spare_list:
+            continue
+        entry = spare_list[number]
+        x = entry["x"] * design.units
+        y = entry["y"] * design.units
+        nearest = sorted(voters, key=lambda voter: math.hypot(voter[0] - x, voter[1] - y))[:ZONE_FLOPS]
+        votes = {}
+        for _, _, root in nearest:
+            votes[root] = votes.get(root, 0) + 1
+        zone = max((root for root in votes if root), key=votes.get, default=None)
+        place = f"({entry['x']:.2f}, {entry['y']:.2f})"
+        if zone not in CLOCKS:
+            check.fail("spare clock", f"no clock port is behind most of the {len(nearest)} flops nearest spare{number:02d} at {place}")
+            continue
+        zone_text = f"{votes[zone]} of the {len(nearest)} flops nearest spare{number:02d} at {place} are on {zone}"
+        if entry["clock"] and entry["clock"] != zone:
+            zone_text += f", the spare stage chose {entry['clock']}"
         net = netlist.pin_net.get((name, "CLK"))
         root = netlist.root(net, through_gates=False) if net else None
-        if root is None or root[0] != "port" or root[1] not in CLOCKS:
-            check.fail("spare flops", f"{name} CLK is on {net or 'no net'}, which {root_text(root)}, not a clock port through buffers")
+        if root is not None and root[0] != "port" and GATE_CELL.match(netlist.master(root[0])):
+            check.fail("spare clock", f"{name} CLK on {net} is gated by {root[0]}, {zone_text}")
+        elif root is None or root[0] != "port":
+            check.fail("spare clock", f"{name} CLK is on {net or 'no net'}, which {root_text(root)}, not a clock port; {zone_text}")
+        elif root[1] != zone:
+            check.fail("spare clock", f"{name} is clocked by {root[1]}, {zone_text}")
         else:
             clocks[root[1]] = clocks.get(root[1], 0) + 1
-    check.note("spare flops by clock: " + (", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items())) or "none"))
+    check.note("spare flops on their zone's clock: " + (", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items())) or "none"))
 
 
 def load_text(items):
@@ -1257,6 +1288,27 @@ def spare_faults(design, lef):
     remove_group(bad, last)
     faults.append((f"spare{last:02d}, the last group, deleted with the list unchanged", "spare list", bad))
 
+    # a spare flop moved to the clock tree of another clock
+    roots = {}
+    for number in sorted(groups):
+        flop = groups[number].get("flop")
+        if flop:
+            root = netlist.root(netlist.pin_net.get((flop, "CLK")), through_gates=False)
+            if root and root[0] == "port":
+                roots[flop] = root[1]
+    if roots:
+        flop, clock = next(iter(roots.items()))
+        other = next((name for name, root in roots.items() if root != clock), None)
+        if other:
+            net = netlist.pin_net[(other, "CLK")]
+            other_clock = roots[other]
+        else:
+            other_clock = next(name for name in CLOCKS if name != clock)
+            net = netlist.port_net[other_clock]
+        bad = altered()
+        move_pin(bad, flop, "CLK", net)
+        faults.append((f"{flop} CLK moved from its {clock} net to {net}, a {other_clock} net", "spare clock", bad))
+
     return faults
 
 
@@ -1275,17 +1327,23 @@ def spare_selftest(path, platform, spare_list, listing=((), ())):
         print(note)
     for item, text in check.failures:
         print(f"FAIL {item}: {text}")
-    if check.failures:
-        print("spare self-test FAILED: the unmodified DEF fails the spare items")
-        return 1
-    print(f"unmodified {os.path.basename(path)}: passes the spare items")
+    known = set(check.failures)
+    if known:
+        print(f"unmodified {os.path.basename(path)}: fails the spare items, so only new failures count below")
+    else:
+        print(f"unmodified {os.path.basename(path)}: passes the spare items")
+
+    # each fault must add a failure of its own item
     missed = 0
     for fault, item, bad in spare_faults(design, lef):
         check = Check()
         check_spares(check, bad, lef, spare_list, *listing)
-        caught = [text for found, text in check.failures if found == item]
+        caught = [text for found, text in check.failures if found == item and (found, text) not in known]
         missed += not caught
         print(f"{fault}: {'caught by ' + item + ' (' + caught[0] + ')' if caught else 'NOT caught by ' + item}")
+    if known:
+        print("spare self-test FAILED: the unmodified DEF fails the spare items")
+        return 1
     print("spare self-test " + ("FAILED" if missed else "passed"))
     return 1 if missed else 0
 

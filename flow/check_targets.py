@@ -1,46 +1,74 @@
-"""Targets of the specification that sign-off does not measure: the SLVT share
-of the cells, and skew and insertion delay of the clock at the registers that
-serve the ports.
+"""Targets that sign-off does not measure: the SLVT share of the cells, the hold
+cells of a final layout, and skew and insertion delay of the clock at the
+registers that serve the ports.
 
-    python3 flow/check_targets.py vt DEF
+    python3 flow/check_targets.py vt DEF [--grade 1000|1100]
+    python3 flow/check_targets.py hold DEF --grade 1000|1100
     python3 flow/check_targets.py clocks REPORT
     python3 flow/check_targets.py --selftest
 
-Exit 0 when every target holds, 1 on a miss, 2 when a file cannot be read.
+Exit 0 when the target holds, 1 on a miss, 2 when a file cannot be read or a
+line cannot be parsed. The self-test runs each item on its cases in
+tests/cases/targets_bad, which must miss or fail to run, and
+tests/cases/targets_good, which must pass.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
 
+GRADES = ("1000", "1100")
+
 SLVT_SHARE_MAX = 35.0
+# recovery target of release 1.3 for the 1.1 GHz grade, besides the 35 %
+GRADE_SLVT_SHARE_MAX = {"1100": 8.4}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+# hold repair names its cells hold<n>
+HOLD_CELLS_MAX = {"1000": 2166, "1100": 2288}
+HOLD_NAME = re.compile(r"^hold[0-9]+$")
+DELAY_CELL = re.compile(r"^HB")
 
 # port registers: skew within 5 % of the period or 30 ps of the mean, as sign-off holds ASAP7
 SKEW_PCT = 5.0
 SKEW_PS = 30.0
 
-SELFTEST = Path(__file__).resolve().parent.parent / "tests/cases/targets_bad"
+CASES = Path(__file__).resolve().parent.parent / "tests/cases"
+SELFTEST = CASES / "targets_bad"
+GOOD = CASES / "targets_good"
 
 
 class CannotRun(Exception):
     pass
 
 
-def vt_counts(def_path):
+def read_lines(path):
+    try:
+        return Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+
+
+def components(def_path):
+    """Name and master of every component of a DEF."""
     try:
         text = Path(def_path).read_text()
     except OSError as error:
-        raise CannotRun(f"cannot read {def_path}: {error}")
+        raise CannotRun(f"cannot read {def_path}: {error.strerror}")
     body = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not body:
         raise CannotRun(f"{def_path} has no COMPONENTS section")
+    found = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body.group(2), re.M)
+    if len(found) != int(body.group(1)):
+        raise CannotRun(f"{def_path} lists {len(found)} components, its header says {body.group(1)}")
+    return found
+
+
+def vt_counts(def_path):
     counts = {"L": 0, "R": 0, "SL": 0}
-    listed = 0
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", body.group(2), re.M):
-        listed += 1
-        master = match.group(2)
+    for _, master in components(def_path):
         if PHYSICAL.match(master):
             continue
         vt = VT_SUFFIX.search(master)
@@ -48,34 +76,46 @@ def vt_counts(def_path):
             counts[vt.group(1)] += 1
         elif not master.startswith("fakeram"):
             raise CannotRun(f"cell master {master} has no threshold suffix")
-    if listed != int(body.group(1)):
-        raise CannotRun(f"{def_path} lists {listed} components, its header says {body.group(1)}")
     return counts
 
 
-def check_vt(def_path):
+def check_vt(def_path, grade=None):
     counts = vt_counts(def_path)
     total = sum(counts.values())
     if total == 0:
         raise CannotRun(f"{def_path} has no standard cells")
     share = 100.0 * counts["SL"] / total
-    print(f"cells {total}: LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']} ({share:.1f} %)")
-    if share > SLVT_SHARE_MAX:
-        print(f"FAIL slvt: {share:.1f} % of cells are SLVT, at most {SLVT_SHARE_MAX:.0f} %")
+    limit = min(SLVT_SHARE_MAX, GRADE_SLVT_SHARE_MAX.get(grade, SLVT_SHARE_MAX))
+    whose = f"for grade {grade}" if grade in GRADE_SLVT_SHARE_MAX else "for any grade"
+    print(f"cells {total}: LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']} ({share:.1f} %), "
+          f"at most {limit:g} % {whose}")
+    if share > limit:
+        print(f"FAIL slvt: {share:.1f} % of cells are SLVT, at most {limit:g} % {whose}")
         return False
     print("slvt share within the target")
     return True
 
 
+def check_hold(def_path, grade):
+    """Counts the instances named hold<n>, in plain or escaped form."""
+    masters = [master for name, master in components(def_path) if HOLD_NAME.match(name.replace("\\", ""))]
+    if not masters:
+        raise CannotRun(f"{def_path} has no hold cells (hold<n>), so their names may have changed")
+    delay = sum(1 for master in masters if DELAY_CELL.match(master))
+    limit = HOLD_CELLS_MAX[grade]
+    print(f"hold cells {len(masters)}, of them {delay} HB delay cells, at most {limit} for grade {grade}")
+    if len(masters) > limit:
+        print(f"FAIL hold: {len(masters)} hold cells, {len(masters) - limit} over the {limit} of grade {grade}")
+        return False
+    print("hold cells within the target")
+    return True
+
+
 def check_clocks(report_path):
     """REPORT has lines 'CLOCK CORNER PERIOD_PS MEAN_PS MIN_PS MAX_PS COUNT', one for each clock and corner."""
-    try:
-        lines = Path(report_path).read_text().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read {report_path}: {error}")
     good = True
     seen = 0
-    for line in lines:
+    for line in read_lines(report_path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
@@ -101,29 +141,59 @@ def check_clocks(report_path):
 
 
 def selftest():
-    cases = [("vt", SELFTEST / "slvt_heavy.def", check_vt), ("clocks", SELFTEST / "clocks_skewed.txt", check_clocks)]
+    cases = [
+        ("vt", check_vt, (SELFTEST / "slvt_heavy.def",), "miss"),
+        ("vt", check_vt, (SELFTEST / "slvt_grade.def", "1100"), "miss"),
+        ("vt", check_vt, (SELFTEST / "slvt_grade.def", "1000"), "pass"),
+        ("hold", check_hold, (SELFTEST / "hold_many.def", "1000"), "miss"),
+        ("hold", check_hold, (SELFTEST / "hold_many.def", "1100"), "miss"),
+        ("hold", check_hold, (GOOD / "hold_limit.def", "1000"), "pass"),
+        ("clocks", check_clocks, (SELFTEST / "clocks_skewed.txt",), "miss"),
+    ]
     good = True
-    for name, path, check in cases:
-        if check(path):
-            print(f"self-test: the bad case {path.name} passed the {name} check")
+    for name, check, arguments, expected in cases:
+        try:
+            result = "pass" if check(*arguments) else "miss"
+        except CannotRun as error:
+            print(f"cannot run: {error}")
+            result = "cannot run"
+        grade = f" for grade {arguments[1]}" if len(arguments) > 1 else ""
+        if result != expected:
+            print(f"self-test: {arguments[0].name}{grade} gave {result} on the {name} check, {expected} expected")
             good = False
     print("self-test passed" if good else "self-test FAILED")
     return good
 
 
 def main(argv):
+    parser = argparse.ArgumentParser(
+        description="Targets that sign-off does not measure; exits 1 on a miss, 2 when it cannot run.")
+    parser.add_argument("--selftest", action="store_true",
+                        help="run every item on its cases in tests/cases/targets_bad and targets_good")
+    items = parser.add_subparsers(dest="item", metavar="ITEM")
+    vt = items.add_parser("vt", help="SLVT share of the cells of a DEF")
+    vt.add_argument("path", metavar="DEF")
+    vt.add_argument("--grade", choices=GRADES, help="speed grade in MHz, which may add a tighter limit")
+    hold = items.add_parser("hold", help="hold cells of a final DEF")
+    hold.add_argument("path", metavar="DEF")
+    hold.add_argument("--grade", choices=GRADES, required=True, help="speed grade in MHz")
+    items.add_parser("clocks", help="clock spread at the port registers").add_argument("path", metavar="REPORT")
+    args = parser.parse_args(argv[1:])
+    if args.selftest == (args.item is not None):
+        parser.print_usage()
+        return 2
+
     try:
-        if argv[1:] == ["--selftest"]:
+        if args.selftest:
             return 0 if selftest() else 1
-        if len(argv) == 3 and argv[1] == "vt":
-            return 0 if check_vt(argv[2]) else 1
-        if len(argv) == 3 and argv[1] == "clocks":
-            return 0 if check_clocks(argv[2]) else 1
+        if args.item == "vt":
+            return 0 if check_vt(args.path, args.grade) else 1
+        if args.item == "hold":
+            return 0 if check_hold(args.path, args.grade) else 1
+        return 0 if check_clocks(args.path) else 1
     except CannotRun as error:
         print(f"cannot run: {error}")
         return 2
-    print(__doc__)
-    return 2
 
 
 if __name__ == "__main__":

@@ -1,10 +1,12 @@
 """Targets that sign-off does not measure: the SLVT share of the cells, the hold
-cells of a final layout, and skew and insertion delay of the clock at the
-registers that serve the ports.
+cells of a final layout, skew and insertion delay of the clock at the registers
+that serve the ports, global-route overflow after repair and the worst slew.
 
     python3 flow/check_targets.py vt DEF [--grade 1000|1100]
     python3 flow/check_targets.py hold DEF --grade 1000|1100
     python3 flow/check_targets.py clocks REPORT
+    python3 flow/check_targets.py overflow REPORT
+    python3 flow/check_targets.py slew REPORT
     python3 flow/check_targets.py --selftest
 
 Exit 0 when the target holds, 1 on a miss, 2 when a file cannot be read or a
@@ -34,6 +36,13 @@ DELAY_CELL = re.compile(r"^HB")
 # port registers: skew within 5 % of the period or 30 ps of the mean, as sign-off holds ASAP7
 SKEW_PCT = 5.0
 SKEW_PS = 30.0
+
+OVERFLOW_TRACKS_MAX = 20
+OVERFLOW_KEYS = ("overflow_route", "overflow_repair")
+
+# the release keeps 20 ps of margin under the libraries' slew limit
+SLEW_MAX_PS = 300.0
+SLEW_LIMIT_PS = 320.0
 
 CASES = Path(__file__).resolve().parent.parent / "tests/cases"
 SELFTEST = CASES / "targets_bad"
@@ -140,6 +149,67 @@ def check_clocks(report_path):
     return good
 
 
+def check_overflow(report_path):
+    """REPORT has exactly the lines 'overflow_route N' and 'overflow_repair N', in tracks."""
+    values = {}
+    for line in read_lines(report_path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2 or fields[0] not in OVERFLOW_KEYS or not fields[1].isdigit():
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        if fields[0] in values:
+            raise CannotRun(f"{report_path} gives {fields[0]} twice")
+        values[fields[0]] = int(fields[1])
+    missing = [key for key in OVERFLOW_KEYS if key not in values]
+    if missing:
+        raise CannotRun(f"{report_path} lacks {' and '.join(missing)}")
+    route, repair = values["overflow_route"], values["overflow_repair"]
+    print(f"global route overflow {route} tracks, {repair} after repair, at most {OVERFLOW_TRACKS_MAX} after repair")
+    if repair > OVERFLOW_TRACKS_MAX:
+        print(f"FAIL overflow: {repair} tracks over after the repair at global route, at most {OVERFLOW_TRACKS_MAX}")
+        return False
+    print("overflow within the target")
+    return True
+
+
+def check_slew(report_path):
+    """REPORT has the lines 'worst_slew_ps VALUE PIN' and 'limit_ps 320'."""
+    values = {}
+    for line in read_lines(report_path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "worst_slew_ps" and len(fields) == 3:
+            pin = fields[2]
+        elif fields[0] == "limit_ps" and len(fields) == 2:
+            pin = None
+        else:
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        try:
+            value = float(fields[1])
+        except ValueError:
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        if fields[0] in values:
+            raise CannotRun(f"{report_path} gives {fields[0]} twice")
+        values[fields[0]] = (value, pin)
+    missing = [key for key in ("worst_slew_ps", "limit_ps") if key not in values]
+    if missing:
+        raise CannotRun(f"{report_path} lacks {' and '.join(missing)}")
+    slew, pin = values["worst_slew_ps"]
+    limit = values["limit_ps"][0]
+
+    # the margin is set against a 320 ps limit, so another limit stops the check
+    if limit != SLEW_LIMIT_PS:
+        raise CannotRun(f"{report_path} gives a limit of {limit:g} ps, not the {SLEW_LIMIT_PS:g} ps that the margin is set against")
+    print(f"worst slew {slew:.1f} ps at {pin}, at most {SLEW_MAX_PS:g} ps, {SLEW_LIMIT_PS - SLEW_MAX_PS:g} ps under the {limit:g} ps limit")
+    if slew > SLEW_MAX_PS:
+        print(f"FAIL slew: {slew:.1f} ps at {pin}, above {SLEW_MAX_PS:g} ps")
+        return False
+    print("slew within the target")
+    return True
+
+
 def selftest():
     cases = [
         ("vt", check_vt, (SELFTEST / "slvt_heavy.def",), "miss"),
@@ -149,6 +219,12 @@ def selftest():
         ("hold", check_hold, (SELFTEST / "hold_many.def", "1100"), "miss"),
         ("hold", check_hold, (GOOD / "hold_limit.def", "1000"), "pass"),
         ("clocks", check_clocks, (SELFTEST / "clocks_skewed.txt",), "miss"),
+        ("overflow", check_overflow, (SELFTEST / "overflow_high.txt",), "miss"),
+        ("overflow", check_overflow, (SELFTEST / "overflow_partial.txt",), "cannot run"),
+        ("overflow", check_overflow, (GOOD / "overflow.txt",), "pass"),
+        ("slew", check_slew, (SELFTEST / "slew_high.txt",), "miss"),
+        ("slew", check_slew, (SELFTEST / "slew_unparsed.txt",), "cannot run"),
+        ("slew", check_slew, (GOOD / "slew.txt",), "pass"),
     ]
     good = True
     for name, check, arguments, expected in cases:
@@ -178,6 +254,8 @@ def main(argv):
     hold.add_argument("path", metavar="DEF")
     hold.add_argument("--grade", choices=GRADES, required=True, help="speed grade in MHz")
     items.add_parser("clocks", help="clock spread at the port registers").add_argument("path", metavar="REPORT")
+    items.add_parser("overflow", help="global-route overflow after repair").add_argument("path", metavar="REPORT")
+    items.add_parser("slew", help="worst slew of the final layout").add_argument("path", metavar="REPORT")
     args = parser.parse_args(argv[1:])
     if args.selftest == (args.item is not None):
         parser.print_usage()
@@ -190,7 +268,8 @@ def main(argv):
             return 0 if check_vt(args.path, args.grade) else 1
         if args.item == "hold":
             return 0 if check_hold(args.path, args.grade) else 1
-        return 0 if check_clocks(args.path) else 1
+        check = {"clocks": check_clocks, "overflow": check_overflow, "slew": check_slew}[args.item]
+        return 0 if check(args.path) else 1
     except CannotRun as error:
         print(f"cannot run: {error}")
         return 2

@@ -131,7 +131,10 @@ def check_clocks(report_path):
         if len(fields) != 7:
             raise CannotRun(f"unparsed line in {report_path}: {line}")
         name, corner = fields[0], fields[1]
-        period, mean, low, high, count = (float(value) for value in fields[2:])
+        try:
+            period, mean, low, high, count = (float(value) for value in fields[2:])
+        except ValueError:
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
         seen += 1
         if count < 1:
             print(f"FAIL clocks: {name} at {corner} reaches no port register")
@@ -219,6 +222,7 @@ def selftest():
         ("hold", check_hold, (SELFTEST / "hold_many.def", "1100"), "miss"),
         ("hold", check_hold, (GOOD / "hold_limit.def", "1000"), "pass"),
         ("clocks", check_clocks, (SELFTEST / "clocks_skewed.txt",), "miss"),
+        ("clocks", check_clocks, (SELFTEST / "clocks_unparsed.txt",), "cannot run"),
         ("overflow", check_overflow, (SELFTEST / "overflow_high.txt",), "miss"),
         ("overflow", check_overflow, (SELFTEST / "overflow_partial.txt",), "cannot run"),
         ("overflow", check_overflow, (GOOD / "overflow.txt",), "pass"),

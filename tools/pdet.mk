@@ -25,7 +25,10 @@ SPARE_SYNTH = cd $(1) && $(GATESYN) --top metal_cone --lib spare_cells.lib --sam
 #   PDET_THREADS    thread count
 #   PDET_SEED       placement seed, 1 if unset
 #   PLATFORM_DIR    the ASAP7 platform, exported by the Makefile
-PNR_ENV = PDET_NETLIST=$(SYNTH_DIR)/pdet.v PDET_SDC=$(SDC_FUNC) PDET_SHIFT_SDC=$(SDC_SHIFT) PDET_FLOW=$(FLOW_DIR) PDET_THREADS=$(THREADS)
+#   PDET_PNR_SETTINGS  options that only this tool takes, sourced by flow/setup.tcl
+PNR_SETTINGS = tools/pnr_settings.tcl
+PNR_ENV = PDET_NETLIST=$(SYNTH_DIR)/pdet.v PDET_SDC=$(SDC_FUNC) PDET_SHIFT_SDC=$(SDC_SHIFT) PDET_FLOW=$(FLOW_DIR) PDET_THREADS=$(THREADS) \
+	PDET_PNR_SETTINGS=$(PNR_SETTINGS)
 PNR = mkdir -p $(FLOW_DIR) && $(PNR_ENV) $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/$(basename $(notdir $(1))).log $(1)
 
 # four-state simulation: $(SIM) -f FILES.f --top TOP --seed N

@@ -64,7 +64,7 @@ $(SYNTH_DIR)/pdet.v: $(call sum,$(RTL) $(SDC_FUNC) tools/synth.tcl design.json)
 	$(SYNTH)
 
 # layout through placement
-FLOW_COMMON := $(call sum,flow/setup.tcl $(SDC_FUNC))
+FLOW_COMMON := $(call sum,flow/setup.tcl $(SDC_FUNC) $(PNR_SETTINGS))
 
 $(FLOW_DIR)/1_floorplan.odb: $(call sum,flow/floorplan.tcl $(SYNTH_DIR)/pdet.v) $(FLOW_COMMON)
 	$(call PNR,flow/floorplan.tcl)
@@ -102,11 +102,19 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_r
 
 # The ECO reads its own copy of the routed database and rewrites final.* only
 # where setup or hold still fails; its report is written either way. Its
-# functional setup is then timed again on the final wires, in a session of
-# its own.
-$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+# decisions and the last check rest on OpenROAD's extraction, as sign-off's
+# do: the routed DEF is extracted before the ECO, and final.def after it and
+# after the check, in sessions of their own.
+EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) PDET_EXTRACT_DEF=$(1) PDET_EXTRACT_SPEF=$(2) \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+	$(call EXTRACT,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/7_route_rcx.spef)
 	$(call PNR,flow/eco.tcl)
+	$(call EXTRACT,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.spef)
 	$(call PNR,flow/eco_setup.tcl)
+	$(call EXTRACT,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.spef)
+	$(call PNR,flow/final_report.tcl)
 
 $(FLOW_DIR)/final.gds: $(call sum,flow/gds.py) $(FLOW_DIR)/reports/eco.txt
 	$(PYTHON) flow/gds.py $(FLOW_DIR) 2>&1 | tee $(FLOW_DIR)/gds.log
@@ -139,13 +147,14 @@ $(FLOW_DIR)/final.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/final.def)
 # floorplan, spare and scan targets, with the check's own bad cases first
 check-floorplan: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --selftest
-	$(PYTHON) flow/check_floorplan.py --spare-selftest $(FLOW_DIR)/5_place.def
-	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/5_place.def
+	$(PYTHON) flow/check_floorplan.py --spare-selftest $(FLOW_DIR)/5_place.def --spare-list $(FLOW_DIR)/reports/spares.rpt
+	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/5_place.def \
+	  --spare-list $(FLOW_DIR)/reports/spares.rpt
 
 # targets that sign-off does not measure, with the check's own bad cases first
 check-targets: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_targets.py --selftest
-	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/5_place.def
+	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/5_place.def --grade $(GRADE)
 
 # clock skew and insertion delay at the port registers of the final layout
 # The corners run one after the other, each in a session of its own.
@@ -213,13 +222,18 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%: handoff eco-equiv meta
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
 own-checks: $(FLOW_DIR)/final.def
-	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/final.def
-	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/final.def \
+	  --spare-list $(FLOW_DIR)/reports/spares.rpt
+	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py hold $(FLOW_DIR)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py overflow $(FLOW_DIR)/reports/overflow.txt
+	$(PYTHON) flow/check_targets.py slew $(FLOW_DIR)/reports/slew.txt
 	$(MAKE) check-clocks scan-sim xprop
 
 own-checks-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/clocks_ports.txt $(BUILD)/eco/design.json
-	$(PYTHON) flow/check_floorplan.py --placed $(ECO_FLOW)/final.def
-	$(PYTHON) flow/check_targets.py vt $(ECO_FLOW)/final.def
+	$(PYTHON) flow/check_floorplan.py --placed $(ECO_FLOW)/final.def --spare-list $(FLOW_DIR)/reports/spares.rpt
+	$(PYTHON) flow/check_targets.py vt $(ECO_FLOW)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py hold $(ECO_FLOW)/final.def --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py clocks $(ECO_FLOW)/reports/clocks_ports.txt
 	$(PYTHON) tests/scan/scan_sim.py --work $(BUILD)/eco/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(ECO_FLOW)/final.v
 	$(MAKE) xprop XPROP_NETLIST=$(ECO_FLOW)/final.v XPROP_DIR=$(BUILD)/eco/xprop XPROP_DESIGN=$(BUILD)/eco/design.json

@@ -242,8 +242,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold at both corners
+open_hold_log cts
+set before [hold_cell_names]
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_hold 10
+log_hold_cells cts_setup func $before
+repair_hold 10 cts_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_cts.rpt
 

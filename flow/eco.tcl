@@ -10,12 +10,12 @@ set reports $flow_dir/reports
 set clocks {clk lite_clk link_clk}
 
 # extracted wires
-# The constraints are read on them, as at sign-off, since the port budgets
-# refer to the register nearest the trees' mean latency.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/7_route.spef
+# The routed layout is extracted by OpenROAD's extractor, as at sign-off,
+# before this stage (7_route_rcx.spef). The constraints are read on those
+# wires, since the port budgets refer to the register nearest the trees'
+# mean latency.
 estimate_parasitics -placement
-read_spef $flow_dir/7_route.spef
+read_spef $flow_dir/7_route_rcx.spef
 set ::clock_tree_built 1
 
 # Cells that stand before a repair are locked while the new and resized ones
@@ -27,20 +27,23 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set repaired 0
-proc repair {found} {
+open_hold_log eco
+proc repair {found mode} {
     if {!$::repaired} {
         remove_fillers
         global_route -start_incremental
         set ::repaired 1
     }
+    set before [hold_cell_names]
     if {[dict get $found slew] || [dict get $found load]} {
         repair_design_scan $::scan_value
     }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin 2
     }
+    log_hold_cells eco_${mode}_setup $mode $before
     if {[dict get $found hold]} {
-        repair_hold $::hold_keep
+        repair_hold $::hold_keep eco_${mode} $mode
     }
 }
 
@@ -48,25 +51,27 @@ proc repair {found} {
 # Shift is checked alone, in a mode of its own, because the functional mode
 # holds the scan inputs constant and never times them.
 read_sdc $::env(PDET_SDC)
+keep_slew_margin
 set scan_value 0
 set_propagated_clock [all_clocks]
 timing_summary $reports/timing_eco_before.txt $clocks {slow fast}
 set found [violations]
 puts $record "func before: $found"
 if {[tcl::mathop::+ {*}[dict values $found]]} {
-    repair $found
+    repair $found func
 }
 set_mode shift
 read_sdc $::env(PDET_SHIFT_SDC)
+keep_slew_margin
 set scan_value 1
 set_propagated_clock [all_clocks]
 set found [violations]
 puts $record "shift before: $found"
 if {[tcl::mathop::+ {*}[dict values $found]]} {
-    repair $found
+    repair $found shift
 }
 if {!$repaired} {
-    file copy -force $flow_dir/7_route.spef $flow_dir/final.spef
+    file copy -force $flow_dir/7_route_rcx.spef $flow_dir/final.spef
     puts $record "final.odb, final.def, final.v and final.spef are the router's"
     close $record
     exit
@@ -109,7 +114,9 @@ if {[dict get $found slew] || [dict get $found load]} {
     }
     remove_fillers
     global_route -start_incremental
+    set before [hold_cell_names]
     repair_design_scan $scan_value
+    log_hold_cells eco_second shift $before
     lassign [legalize_and_route $masters $reports/eco_drc_second.rpt] changed_count touched_count
     puts $record "second round: $changed_count cells added or resized, $touched_count nets routed again"
 

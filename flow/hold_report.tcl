@@ -19,7 +19,7 @@ set sdc [expr {$mode eq "func" ? $::env(PDET_SDC) : $::env(PDET_SHIFT_SDC)}]
 set sram_masters $srams
 
 # the ECO stage's hold margin
-set margin 12
+set margin 13
 
 # wires
 set spef $flow_dir/final.spef
@@ -62,6 +62,37 @@ foreach inst $hold_buffers {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         error "[$inst getName] is a [[$inst getMaster] getName], neither buffer nor delay cell"
     }
+}
+
+# the step that added each hold buffer, and the ends under the margin before each hold repair
+# Every stage that repairs writes its log, so a missing one is an error.
+set stage_logs {place cts route eco eco_setup}
+set added_by [dict create]
+set needs [dict create]
+foreach stage $stage_logs {
+    set file $reports/hold_log_$stage.txt
+    if {![file readable $file]} {
+        error "no hold log of the $stage stage ($file)"
+    }
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^cell (\S+) (\S+) (\S+)$} $line -> step step_mode name]} {
+            dict set added_by $name [list $step $step_mode]
+        } elseif {[regexp {^need (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> step step_mode corner end value]} {
+            dict set needs $step $corner [string map {\\ ""} $end] $value
+        } elseif {$line ne ""} {
+            error "$file: unread line: $line"
+        }
+    }
+    close $handle
+}
+# names kept, since the buffers are taken out of the layout further down
+set buffer_name [dict create]
+foreach inst $hold_buffers {
+    if {![dict exists $added_by [$inst getName]]} {
+        error "[$inst getName] is in no stage's hold log"
+    }
+    dict set buffer_name $inst [$inst getName]
 }
 
 # buffers and delay cells by name and master, to show that no other name hides hold buffers
@@ -491,6 +522,55 @@ puts $table [format "%-32s %7d %9d %6d %8s %s" total $total_buffers [llength $al
     [format %.1f [expr {double($total_buffers) / max(1, [below $all_ends])}]] [slack_columns $all_ends]]
 if {$total_buffers != [llength $hold_buffers]} {
     error "the classes hold $total_buffers of [llength $hold_buffers] hold buffers"
+}
+
+# hold buffers by the step that added them
+# A step's miss is the corner at which one of the buffer's ends was under the
+# step's margin before it repaired; buffers of setup and slew repair have none.
+set steps {place_setup cts_setup cts_hold route_setup route_hold eco_func_setup eco_func eco_shift_setup eco_shift eco_second eco_setup eco_check_func eco_check_shift}
+set by_step [dict create]
+set step_miss [dict create]
+dict for {root entry} $tree_class {
+    lassign $entry class members ends
+    foreach inst $members {
+        set name [dict get $buffer_name $inst]
+        lassign [dict get $added_by $name] step step_mode
+        if {$step ni $steps} {
+            error "$name: unknown step $step"
+        }
+        dict incr by_step "$class $step"
+        dict incr by_step "total $step"
+        set corners {}
+        foreach corner {slow fast} {
+            foreach end $ends {
+                if {[dict exists $needs $step $corner [string map {\\ ""} $end]]} {
+                    lappend corners $corner
+                    break
+                }
+            }
+        }
+        set miss [expr {[llength $corners] ? "$step_mode [join $corners +]" : "$step_mode none"}]
+        dict incr step_miss "$step {$miss}"
+    }
+}
+puts $table ""
+puts $table "hold buffers by the step that added them"
+set labels {place cts_set cts_hold rt_set rt_hold eco_f_set eco_func eco_s_set eco_shift eco_2nd eco_setup chk_func chk_shift}
+puts $table [format "%-32s %s" class [join [lmap label $labels {format %10s $label}] ""]]
+foreach class [concat $classes total] {
+    set line [format "%-32s" [expr {$class eq "total" ? "total" : [dict get $class_title $class]}]]
+    foreach step $steps {
+        append line [format %10d [expr {[dict exists $by_step "$class $step"] ? [dict get $by_step "$class $step"] : 0}]]
+    }
+    puts $table $line
+}
+puts $table "  place: setup repair at placement; cts, rt (global route): setup repair (set), then hold repair;"
+puts $table "  eco: each mode's setup and slew repair (f_set, s_set), then its hold repair, then the second"
+puts $table "  round's slew repair (2nd); eco_setup, chk: setup, then hold in each mode, in the last check"
+puts $table ""
+puts $table "hold buffers by step, mode and the corners at which their ends were under the step's margin"
+foreach key [lsort [dict keys $step_miss]] {
+    puts $table [format "  %-16s %-18s %6d" [lindex $key 0] [lindex $key 1] [dict get $step_miss $key]]
 }
 
 puts $table ""

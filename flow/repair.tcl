@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 
 # electrical repair
+open_hold_log place
+set before [hold_cell_names]
 estimate_parasitics -placement
 repair_design_scan 0
 repair_tie_fanout -separation 0.5
@@ -32,6 +34,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
+log_hold_cells place_setup func $before
 
 # supplies of the cells added since the grid
 global_connect

@@ -11,6 +11,7 @@ set_repair_cells
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PDET_SDC)
+keep_slew_margin
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -47,9 +48,12 @@ timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 # Slew comes first: setup repair leaves long buffered wires that the routes
 # slow down past the libraries' limit.
 global_route -start_incremental
+open_hold_log route
+set before [hold_cell_names]
 repair_design_scan 0 $slew_margin_route
 repair_timing -setup -setup_margin $setup_margin_route
-repair_hold 5
+log_hold_cells route_setup func $before
+repair_hold 5 route_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -58,14 +62,17 @@ timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow
 # routing starts only near closure
 # Overflow is counted against the capacity less the reserve above. Gcell edges
 # at the bank columns' pin edges, which the macros leave one to four tracks,
-# always show a few, and the foot of field A a few more, so up to 40 tracks
-# are let through; the router has the reserve for them. With the spare groups
-# in field A a layout showed 30 and routed with no violation. A late path more than
+# always show a few, and the foot of field A a few more, so up to 20 tracks
+# are let through; the router has the reserve for them. A late path more than
 # 5 % of the period short, or a hold miss beyond the uncertainty, is not worth
 # detailed routing either.
 set tracks [overflow $reports/congestion_repair.rpt]
 puts "global route overflow after repair: $tracks tracks"
-if {$tracks > 40} {
+set handle [open $reports/overflow.txt w]
+puts $handle "overflow_route [overflow $reports/congestion_route.rpt]"
+puts $handle "overflow_repair $tracks"
+close $handle
+if {$tracks > 20} {
     error "global route leaves $tracks tracks of overflow; detailed routing not started"
 }
 foreach delay {max min} limit {-50 -8} {
@@ -106,6 +113,7 @@ if {$floating} {
 write_db $flow_dir/7_route.odb
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
+write_def $flow_dir/7_route.def
 write_verilog $flow_dir/final.v
 
 # wire length and violations

@@ -29,18 +29,72 @@ proc set_repair_cells {} {
     set_dont_use [get_lib_cells $::delay_cells]
 }
 
+# options that the layout tool needs for the repairs below, from tools/
+set hold_repair_options {}
+if {[info exists ::env(PDET_PNR_SETTINGS)]} {
+    source $::env(PDET_PNR_SETTINGS)
+}
+
+# hold cells by the step that added them
+# Each stage writes reports/hold_log_STAGE.txt, which the hold report reads:
+# "need STEP MODE CORNER END SLACK" for every end under the margin before a
+# hold repair, and "cell STEP MODE NAME" for every hold cell a step added.
+proc hold_cell_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    lsort $names
+}
+proc open_hold_log {stage} {
+    set ::hold_log [open $::flow_dir/reports/hold_log_$stage.txt w]
+}
+proc log_hold_cells {step mode before} {
+    if {![info exists ::hold_log]} {
+        error "no hold log is open"
+    }
+    set kept [dict create]
+    foreach name $before {
+        dict set kept $name 1
+    }
+    foreach name [hold_cell_names] {
+        if {![dict exists $kept $name]} {
+            puts $::hold_log "cell $step $mode $name"
+        }
+    }
+    flush $::hold_log
+}
+proc log_hold_needs {step mode margin} {
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            puts $::hold_log [format "need %s %s %s %s %.1f" $step $mode $corner \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+    }
+}
+
 # hold repair with the delay cells, and with no other buffer
-proc repair_hold {margin} {
+proc repair_hold {margin {step ""} {mode func}} {
+    if {$step ne ""} {
+        log_hold_needs $step $mode $margin
+        set before [hold_cell_names]
+    }
     set buffers [get_lib_cells {*/BUF*}]
     set_dont_use $buffers
     unset_dont_use [get_lib_cells $::delay_cells]
     if {$::hold_setup_margin eq ""} {
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     } else {
-        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin {*}$::hold_repair_options
     }
     unset_dont_use $buffers
     set_dont_use [get_lib_cells $::delay_cells]
+    if {$step ne ""} {
+        log_hold_cells $step $mode $before
+    }
 }
 
 # flops take the leftmost threshold, and so do the cells the flow adds itself
@@ -53,6 +107,7 @@ set flop_vt L
 set grade [expr {[info exists ::env(PDET_GRADE)] ? $::env(PDET_GRADE) : 1000}]
 set setup_margin_cts 10
 set setup_margin_route 5
+set vt_recovery_margin 36
 set hold_setup_margin ""
 set slew_margin_route ""
 if {$grade != 1000} {
@@ -175,6 +230,16 @@ proc timing_summary {file clocks corners} {
     set handle [open $file]
     puts [read $handle]
     close $handle
+}
+
+# slew kept in hand
+# Repairs on routes aim at 300 ps, under the libraries' 320 ps, because
+# sign-off read up to 316 ps on nets that the flow had left just under the
+# limit. The limit is set on the design after each read_sdc.
+set flow_max_slew 300
+set library_max_slew 320
+proc keep_slew_margin {} {
+    set_max_transition $::flow_max_slew [current_design]
 }
 
 # electrical repair, scan_en included

@@ -146,7 +146,35 @@ foreach {first_kind -} $dense_kinds {
         }
     }
 }
-set dense_offset [expr {4 * $dbu}]
+# A dense tile's groups go to the emptiest free points near the cells'
+# centre, at least a group's pitch apart. Placed at the centre itself, as in
+# the first layouts with spares, they added 20 to 25 tracks of global-route
+# overflow on the field-A capture band beside them.
+set dense_reach [expr {12 * $dbu}]
+set dense_spacing [expr {8 * $dbu}]
+set bin [expr {2 * $dbu}]
+set cell_bins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    lassign [$inst getLocation] x y
+    dict incr cell_bins "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$master getWidth] * [$master getHeight]}]
+}
+# standard-cell area within 4 um of a point
+proc crowding {x y} {
+    set column [expr {$x / $::bin}]
+    set row [expr {$y / $::bin}]
+    set area 0
+    for {set i -2} {$i <= 2} {incr i} {
+        for {set j -2} {$j <= 2} {incr j} {
+            set key "[expr {$column + $i}] [expr {$row + $j}]"
+            if {[dict exists $::cell_bins $key]} {
+                incr area [dict get $::cell_bins $key]
+            }
+        }
+    }
+    return $area
+}
 
 # group places: the free point nearest each target, one target per tile at
 # its centre, and two in a dense tile
@@ -171,12 +199,38 @@ for {set row 0} {$row < $rows} {incr row} {
         set centre_y [expr {$y0 + $pitch_y / 2}]
         if {[dict exists $dense_tiles "$column $row"]} {
             lassign [dict get $dense_centres "$column $row"] centre_x centre_y
-            set targets [list [list $centre_x [expr {$centre_y - $dense_offset}]] [list $centre_x [expr {$centre_y + $dense_offset}]]]
             set reason [join [dict get $dense_tiles "$column $row"] +]
-        } else {
-            set targets [list [list $centre_x $centre_y]]
-            set reason grid
+            set ranked {}
+            foreach point $free_points {
+                lassign $point px py
+                if {hypot($px - $centre_x, $py - $centre_y) <= $dense_reach} {
+                    lappend ranked [list [crowding $px $py] $point]
+                }
+            }
+            set chosen {}
+            foreach entry [lsort -integer -index 0 $ranked] {
+                lassign [lindex $entry 1] px py
+                set apart 1
+                foreach point $chosen {
+                    if {hypot($px - [lindex $point 0], $py - [lindex $point 1]) < $dense_spacing} {
+                        set apart 0
+                    }
+                }
+                if {$apart} {
+                    lappend chosen [lindex $entry 1]
+                }
+                if {[llength $chosen] == 2} break
+            }
+            if {[llength $chosen] < 2} {
+                error "no room for two groups within [um $dense_reach] um of the $reason cells at [um $centre_x] [um $centre_y]"
+            }
+            foreach point $chosen {
+                lappend places [list {*}$point $reason]
+            }
+            continue
         }
+        set targets [list [list $centre_x $centre_y]]
+        set reason grid
         foreach target $targets {
             lassign $target tx ty
             set best ""

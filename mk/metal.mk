@@ -70,8 +70,10 @@ $(METAL_FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(
 # floorplan and scan with the spares that the change took, threshold share,
 # port-register clocks, scan shift and four-state reset
 own-checks-metal: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/clocks_ports.txt $(ECO_DESIGN)
-	$(PYTHON) flow/check_floorplan.py --placed $(METAL_FLOW_DIR)/final.def --spares-used $(METAL_FLOW_DIR)/metal_spares.txt
-	$(PYTHON) flow/check_targets.py vt $(METAL_FLOW_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py --placed $(METAL_FLOW_DIR)/final.def --spares-used $(METAL_FLOW_DIR)/metal_spares.txt \
+	  --spare-list $(METAL_BASE_FLOW)/reports/spares.rpt
+	$(PYTHON) flow/check_targets.py vt $(METAL_FLOW_DIR)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py hold $(METAL_FLOW_DIR)/final.def --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py clocks $(METAL_FLOW_DIR)/reports/clocks_ports.txt
 	$(PYTHON) tests/scan/scan_sim.py --work $(METAL_DIR)/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(METAL_FLOW_DIR)/final.v
 	$(MAKE) xprop XPROP_NETLIST=$(METAL_FLOW_DIR)/final.v XPROP_DIR=$(METAL_DIR)/xprop XPROP_DESIGN=$(ECO_DESIGN)

@@ -74,25 +74,80 @@ proc write_slew_report {file} {
     close $handle
 }
 
-# SLVT cells back to LVT where setup allows
-# A swap keeps the footprint and the pins, so no net is routed again. Cells
-# are swapped in steps of falling slack at their outputs; after each step the
-# cells on every path under the margin at either corner go back to SLVT, and
-# so do cells whose output slew then exceeds the flow's limit. Slower cells
-# only add hold slack, and the clock tree is left alone.
-proc recover_vt {margin} {
-    set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
-    if {[llength $worst]} {
-        set margin [expr {min($margin, [get_property [lindex $worst 0] slack])}]
+# cells of the clock network: buffers, inverters and clock gates from each
+# clock port down to the registers
+proc clock_cells {} {
+    set cells [dict create]
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$::block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend pending [$bterm getNet]
+            }
+        }
     }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $cells $inst] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            dict set cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# paths under a margin: the swapped cells on them go back to SLVT
+proc take_back {delay margin swapped_name} {
+    upvar $swapped_name swapped
+    set restored 0
+    while {1} {
+        set undone 0
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set inst [$::block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+                if {$inst ne "NULL" && [dict exists $swapped $inst]} {
+                    $inst swapMaster [dict get $swapped $inst]
+                    dict unset swapped $inst
+                    incr undone
+                }
+            }
+        }
+        incr restored $undone
+        if {!$undone} {
+            return $restored
+        }
+    }
+}
+
+# SLVT cells back to LVT where timing allows
+# A swap keeps the footprint and the pins, so no net is routed again. Cells
+# are swapped in steps of falling setup slack at their outputs. After each
+# step, the swapped cells on every path under the setup margin at either
+# corner go back to SLVT, and so do those on functional hold paths under the
+# hold margin, where a slower edge can raise a register's hold time. Last,
+# a swapped cell goes back where any pin of its output net exceeds the flow's
+# slew limit. Paths under a margin before the swaps keep their cells as they
+# are. The clock network is left alone. Shift mode is checked afterwards.
+proc recover_vt {setup_margin hold_margin} {
+    set clock_network [clock_cells]
     set candidates {}
     foreach inst [$::block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [$inst isDoNotTouch] ||
-                [regexp {^(ICG|SDF|DFF|DHL|DLL|TAP|FILL|DECAP)} $master] ||
-                [regexp {^(clkbuf|clknet|lite_clk_delay)|_clock(_feed)?[0-9]*$} [$inst getName]]} continue
+                [dict exists $clock_network $inst] || [regexp {^(ICG|SDF|DFF|DHL|DLL|TAP|FILL|DECAP)} $master]} continue
         set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-        if {$lvt eq "NULL"} continue
+        if {$lvt eq "NULL" || [$lvt getWidth] != [[$inst getMaster] getWidth]} continue
         set output [$inst getFirstOutput]
         if {$output eq "NULL"} continue
         set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
@@ -101,50 +156,35 @@ proc recover_vt {margin} {
     }
     set swapped [dict create]
     foreach floor {300 200 150 110 80 60} {
-        set step {}
+        set step 0
         foreach candidate $candidates {
             lassign $candidate slack inst lvt slvt
             if {$slack > $floor && ![dict exists $swapped $inst]} {
                 $inst swapMaster $lvt
                 dict set swapped $inst $slvt
-                lappend step $inst
+                incr step
             }
         }
-        if {![llength $step]} continue
-        set restored 0
-        while {1} {
-            set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max $margin]
-            if {![llength $paths]} break
-            set undone 0
-            foreach path $paths {
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-                    if {$inst ne "NULL" && [dict exists $swapped $inst]} {
-                        $inst swapMaster [dict get $swapped $inst]
-                        dict unset swapped $inst
-                        incr undone
-                    }
-                }
-            }
-            incr restored $undone
-            if {!$undone} {
-                error "setup under $margin ps on paths with no swapped cell"
-            }
-        }
-        puts [format "vt recovery above %d ps: %d swapped, %d taken back" $floor [llength $step] $restored]
+        if {!$step} continue
+        set late [take_back max $setup_margin swapped]
+        set early [take_back min $hold_margin swapped]
+        puts [format "vt recovery above %d ps: %d swapped, %d taken back for setup, %d for hold" \
+            $floor $step $late $early]
     }
     set slow 0
     dict for {inst slvt} $swapped {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-            if {$slew ne "" && $slew > $::flow_max_slew} {
-                $inst swapMaster $slvt
-                dict unset swapped $inst
-                incr slow
+        set net [[$inst getFirstOutput] getNet]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
             }
+        }
+        if {$worst > $::flow_max_slew} {
+            $inst swapMaster $slvt
+            dict unset swapped $inst
+            incr slow
         }
     }
     puts "vt recovery: [dict size $swapped] cells from SLVT to LVT, $slow taken back for slew"

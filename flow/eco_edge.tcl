@@ -4,7 +4,7 @@ set base_flow $::env(PDET_BASE_FLOW)
 set edit_file $::env(PDET_EDITS)
 set reports $flow_dir/reports
 set cell_limit 200
-set hold_keep 12
+set hold_keep 13
 set clocks {clk lite_clk link_clk}
 set fillers [concat {*}[lmap tag $vt_tags {list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag}]]
 

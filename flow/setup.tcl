@@ -233,10 +233,11 @@ proc timing_summary {file clocks corners} {
 }
 
 # slew kept in hand
-# Repairs on routes aim at 300 ps, under the libraries' 320 ps, because
+# Repairs on routes aim at 290 ps, under the libraries' 320 ps, because
 # sign-off read up to 316 ps on nets that the flow had left just under the
-# limit. The limit is set on the design after each read_sdc.
-set flow_max_slew 300
+# limit, and 4.7 ps more than the flow on a trial layout repaired to 300 ps.
+# The limit is set on the design after each read_sdc.
+set flow_max_slew 290
 set library_max_slew 320
 proc keep_slew_margin {} {
     set_max_transition $::flow_max_slew [current_design]

@@ -37,8 +37,9 @@ $(METAL_FLOW_DIR)/final.def: $(call sum,flow/metal_splice.py) $(METAL_FLOW_DIR)/
 	  $(METAL_FLOW_DIR)/metal_routed.def $(METAL_FLOW_DIR)/metal_nets.txt $@
 
 $(METAL_FLOW_DIR)/final.odb: private FLOW_DIR = $(METAL_FLOW_DIR)
-$(METAL_FLOW_DIR)/final.odb: $(call sum,flow/metal_final.tcl flow/metal_common.tcl) $(METAL_FLOW_DIR)/final.def $(FLOW_COMMON)
+$(METAL_FLOW_DIR)/final.odb: $(call sum,flow/metal_final.tcl flow/metal_common.tcl flow/extract.tcl) $(METAL_FLOW_DIR)/final.def $(FLOW_COMMON)
 	export PDET_BASE_FLOW=$(METAL_BASE_FLOW) PDET_EDITS=$(METAL_EDITS) && $(call PNR,flow/metal_final.tcl)
+	$(call EXTRACT,$(METAL_FLOW_DIR)/final.def,$(METAL_FLOW_DIR)/final.spef)
 
 $(METAL_FLOW_DIR)/final.v $(METAL_FLOW_DIR)/final.spef $(METAL_FLOW_DIR)/reports/metal.txt: $(METAL_FLOW_DIR)/final.odb
 

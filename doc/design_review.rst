@@ -8,7 +8,10 @@ reading of the plan against the requirements, after the first layout. R15 to
 R19 come from a review of the plan's 1.1 GHz speed grade, after the grade's
 first layouts. R20 to R22 come from the review of the plan's spare cells and
 metal-only revision, and R23 to R26 from a second, independent reading of
-that plan before the design work. Each was fixed in the plan or the design,
+that plan before the design work. R27 to R36 come from a reading of the
+recovery plan of release 1.3 (*Layout flow*, section "Recovery plan of
+release 1.3") against its trace, by a reader with no part in either, before
+the layouts of that release were built. Each was fixed in the plan or the design,
 and the specification carries the fix, unless the row gives the reason for
 none.
 Bench runs are named by their ``test`` setting.
@@ -288,6 +291,99 @@ Bench runs are named by their ``test`` setting.
      - The metal stage lifts ``dont_touch`` from each spare and tie net that
        it takes, before rewiring.
      - the metal stage on the base database with spares
+   * - R27
+     - The last check mended hold in both modes after the functional mode
+       had been timed, and the shift mode cannot see functional setup, so
+       its hold cells could again take functional setup below 30 ps with
+       nothing to stop the layout before sign-off.
+     - serious
+     - The last check repairs the shift mode first and times functional
+       setup with those cells in place, keeps hold cells off paths under
+       36 ps of setup, and ``final_report.tcl`` stops a layout whose final
+       wires read functional setup at SS under 30 ps or hold under 10 ps in
+       either mode.
+     - ``final_report.tcl`` on every layout (``timing_final.txt``); sign-off's
+       slack check
+   * - R28
+     - The trial figures came from a flow without the threshold swaps and
+       with a hold margin of 12 ps, from a partial sign-off run of the base
+       alone.
+     - moderate
+     - The figures of the release are those of the clean build's whole
+       sign-off runs of all four revisions; the trials are recorded as
+       trials.
+     - the clean build's sign-off runs (r20)
+   * - R29
+     - The ECO and metal revisions still timed their changes on the
+       router's extraction, which reads SRAM inputs on ``clk`` up to 5.6 ps
+       more hold than sign-off, and the metal revision can add no cell to
+       mend a miss.
+     - moderate
+     - The ECO revision's hold margin is 13 ps, and both revisions' final
+       DEF is extracted by OpenROAD's extractor for every later step. Their
+       changes stay timed by their own stages, and sign-off judges them.
+     - sign-off's slack check on ``pdet-eco`` and ``pdet-metal``
+   * - R30
+     - The threshold swap checked functional setup and its driver's own
+       slew only. It missed the slew at the sinks and hold, found clock
+       cells by name, and stopped with an error where a path was under the
+       margin before any swap.
+     - moderate
+     - Swaps on functional hold paths under 13 ps and on nets with any pin
+       over the slew aim are taken back, clock cells are found by walking
+       the clock network from the ports, paths under a margin before the
+       swaps are left alone, and the rows are filled again after swaps.
+       Shift mode has over 2 ns of setup, and its hold only gains from
+       slower data cells.
+     - ``final_report.tcl``; sign-off's slack, electrical, DRC and LVS
+       checks
+   * - R31
+     - The plan's row on the reference register quoted a gap on the link
+       inputs that the trace gives in the flow's favour, and the cause on
+       the AXI4-Lite inputs is not settled.
+     - minor
+     - The row gives the figures of ``cfg_wdata[22]`` and states the cause
+       as open. The margin is 13 ps.
+     - sign-off's hold at FF in both modes (r20)
+   * - R32
+     - Leftover misses on the router's extraction (``shift after: hold 7``)
+       did not stop a layout, and the slew gate compared the flow's figure
+       with 300 ps, although sign-off read 4.7 ps more.
+     - moderate
+     - ``final_report.tcl`` judges the final layout on OpenROAD's extraction.
+       Repairs aim at 290 ps of slew, and the target check's 300 ps stands
+       against the flow's own report, with sign-off's figure in the run
+       record.
+     - ``check_targets.py slew``; sign-off's electrical check
+   * - R33
+     - The plan said that skew has no target, yet the port registers' skew
+       is checked, and scan pairs across clock gates carry most of the scan
+       class's hold cells.
+     - minor
+     - The row says which skew is checked. The tree is not changed in this
+       release.
+     - sign-off's clocks check; ``check_targets.py clocks``
+   * - R34
+     - Area, power on the workload and leakage at SS had no figure from the
+       trial.
+     - moderate
+     - Sign-off's figures of every revision stand in the clean build's
+       record against r18 and r15.
+     - the clean build's sign-off runs (r20)
+   * - R35
+     - The overflow cause rests on one layout of each placement.
+     - minor
+     - The two trials differ only in the placement of the spare groups
+       (26 against 5 tracks after repair), which the record states; no
+       second seed was run.
+     - the route stage's gate of 20 tracks (``overflow.txt``)
+   * - R36
+     - The hold repair option was measured at global route alone, and the
+       work it leaves moves to the ECO stage on extracted wires.
+     - minor
+     - Every stage logs the cells it adds, and the run record gives them by
+       stage for the clean build.
+     - ``make hold-report`` (r20)
 
 The point not taken was that setting the offset count after the first
 synthesis adds logic to reach a size, because the requirements name the

@@ -1179,9 +1179,11 @@ free for cells gets one group at the free point nearest its centre. A free
 point lies outside every macro and its halo, outside the 15 um capture
 bands in front of the weight banks and in no channel narrower than 10 um
 between macros. A tile that holds a pair-enable register of field A, four
-window-compare registers or 20 configuration cells gets two groups, 4 um
-above and below the centre of those cells. That gives 37 groups, 19 with a
-flop, and 463 cells.
+window-compare registers or 20 configuration cells gets two groups instead,
+at the free points with the least cell area within 4 um of them, no further
+than 12 um from the centre of those cells and at least 8 um apart. Placed at
+the centre itself, as in release 1.2, the groups in field A added 20 to 25
+tracks of global-route overflow at the edge of a capture band.
 
 The floorplan and scan check holds every layout to this: each group whole,
 no spare in a keep-out, every unused spare input on its group's tie, no

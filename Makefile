@@ -64,7 +64,7 @@ $(SYNTH_DIR)/pdet.v: $(call sum,$(RTL) $(SDC_FUNC) tools/synth.tcl design.json)
 	$(SYNTH)
 
 # layout through placement
-FLOW_COMMON := $(call sum,flow/setup.tcl $(SDC_FUNC) $(PNR_SETTINGS))
+FLOW_COMMON := $(call sum,flow/setup.tcl $(SDC_FUNC) $(PNR_SETTINGS) $(wildcard flow/grade_$(GRADE).tcl))
 
 $(FLOW_DIR)/1_floorplan.odb: $(call sum,flow/floorplan.tcl $(SYNTH_DIR)/pdet.v) $(FLOW_COMMON)
 	$(call PNR,flow/floorplan.tcl)

@@ -8,9 +8,10 @@ set hold_setup_margin 20
 
 # slew kept in hand by electrical repair on the global routes
 # The final routes of that layout raised one staging-data net to 324 ps
-# against the libraries' 320 ps. Placement repair keeps no margin, since
-# there it rebuffered the scan outputs and the chains lost their end buffers.
-set slew_margin_route 10
+# against the libraries' 320 ps, so repair kept 10 % of the limit until the
+# flow's own aim of 290 ps came in for every grade. Both together left
+# 23 tracks of overflow on a trial layout, so the grade takes the aim alone.
+set slew_margin_route ""
 
 # setup margins at the tree and on the global routes
 # Routing and the ECO stage took 26 ps after the tree there, so setup is

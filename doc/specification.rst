@@ -1163,11 +1163,15 @@ Spare groups
 
 A group holds two NAND2x1, two NOR2x1, two INVx1, one AOI21x1, one OAI21x1,
 one XOR2x1 and one BUFx2, with one TIEHIx1 and one TIELOx1 for their inputs,
-all in LVT. Every second group also holds an SDFHx1. The gates keep
+all in LVT. Every second group also holds an SDFHx1, where at least 14 of
+the 16 nearest flops share one clock; otherwise the flop goes to the next
+group where they do. The gates keep
 ``dont_touch`` and leave their outputs open. The flop is left free, since the
-tree builder can't take a ``dont_touch`` sink. Its clock pin is on the
-ungated clock of its zone (the clock of most of the 16 nearest flops), scan
-enable on ``scan_en`` and data on the group's low tie. Tie-fanout repair
+tree builder can't take a ``dont_touch`` sink. Its clock pin is on that
+ungated clock of its zone, scan
+enable on ``scan_en`` and data on the group's low tie. Placement repair moves
+port registers toward their pins after the spare stage, and in zones decided
+by a narrow majority the final layout's nearest flops had another clock. Tie-fanout repair
 leaves the gates on their group's ties, and gives each spare flop's data
 input a tie cell of its own.
 

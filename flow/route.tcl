@@ -44,9 +44,12 @@ puts "global route overflow: [overflow $reports/congestion_route.rpt] tracks"
 estimate_parasitics -global_routing
 timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 
-# repair what the routes cost, then route the changed nets again
+# repair what the routes cost, then route again
 # Slew comes first: setup repair leaves long buffered wires that the routes
-# slow down past the libraries' limit.
+# slow down past the libraries' limit. The incremental routes of the changed
+# nets left 22 to 35 tracks of overflow at the capture band of u_weight3 and
+# the bank columns' pin edges, where a new global route of every net left 4,
+# so the whole design is routed again after the repair.
 global_route -start_incremental
 open_hold_log route
 set before [hold_cell_names]
@@ -55,7 +58,8 @@ repair_timing -setup -setup_margin $setup_margin_route
 log_hold_cells route_setup func $before
 repair_hold 5 route_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental
+global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow fast}
 

@@ -91,6 +91,23 @@ proc free {x y} {
     expr {![in_channel $x $y]}
 }
 
+# A group is a row of gates east of its place and a second row above it, and
+# its place is later snapped down to a row, so that whole box must be free. A group whose place was
+# free but whose gates reached into a capture band was pushed out of the
+# band by legalization, together with the cells beside it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set group_width [[$db findMaster TIEHIx1_ASAP7_75t_$flop_vt] getWidth]
+foreach {suffix master level} $gate_mix {
+    incr group_width [[$db findMaster ${master}_ASAP7_75t_$flop_vt] getWidth]
+}
+proc group_free {x y} {
+    set east [expr {$x + $::group_width}]
+    set south [expr {$y - $::row_height}]
+    set north [expr {$y + 2 * $::row_height}]
+    expr {[free $x $south] && [free $east $south] && [free $x $north] && [free $east $north] &&
+          [free [expr {($x + $east) / 2}] $y]}
+}
+
 # dense areas
 # The pair-enable registers count only inside field A, between the first two
 # capture bands from the west, which face each other across it.
@@ -189,7 +206,7 @@ for {set row 0} {$row < $rows} {incr row} {
         for {set y [expr {$y0 + $step / 2}]} {$y < $y0 + $pitch_y} {set y [expr {$y + $step}]} {
             for {set x [expr {$x0 + $step / 2}]} {$x < $x0 + $pitch_x} {set x [expr {$x + $step}]} {
                 incr total
-                if {[free [expr {round($x)}] [expr {round($y)}]]} {
+                if {[group_free [expr {round($x)}] [expr {round($y)}]]} {
                     lappend free_points [list [expr {round($x)}] [expr {round($y)}]]
                 }
             }
@@ -303,8 +320,15 @@ proc zone_clock {x y} {
     if {$best ni {clk lite_clk link_clk}} {
         error "no clock domain near [um $x] [um $y]"
     }
-    return $best
+    list $best [dict get $votes $best]
 }
+
+# A flop goes to every second group, or to the next group after it, where
+# at least 14 of the 16 nearest flops share one clock. Placement repair moves
+# port registers toward their pins after this stage: in the grade's first
+# layout of release 1.3 two zones decided by 12 and 9 votes here had another
+# majority in the final layout.
+set flop_votes 14
 
 # create the groups
 # Gates are kept from every repair, and so are the tie nets, which tie-fanout
@@ -312,7 +336,6 @@ proc zone_clock {x y} {
 # its scan input stays open for the stitch, which can't take a pin off a net
 # kept from repairs.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc make_cell {name master x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_$::flop_vt] $name]
     $inst setLocation $x $y
@@ -325,6 +348,7 @@ puts $report [format "%-8s %9s %9s  %-9s %-8s %s" group "x (um)" "y (um)" clock 
 set counts [dict create]
 set group_count 0
 set flop_count 0
+set owed 0
 set spare_area 0
 foreach place $places {
     lassign $place x y reason
@@ -352,7 +376,14 @@ foreach place $places {
     }
     set clock ""
     if {$group_count % 2 == 0} {
-        set clock [zone_clock $x $y]
+        incr owed
+    }
+    if {$owed} {
+        lassign [zone_clock $x $y] zone votes
+    }
+    if {$owed && $votes >= $flop_votes} {
+        set clock $zone
+        incr owed -1
         set flop [make_cell ${group}_flop $flop_master $x [expr {$y + $row_height}]]
         [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
         [$flop findITerm D] connect $low

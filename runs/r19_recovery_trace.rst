@@ -204,6 +204,25 @@ ECO stage's functional repair and 5 from its shift repair, and 4 from
 placement. The flow read 12.3 ps on ``cfg_wdata[22]``, sign-off 10.7 ps; the
 cause of that 1.6 ps was not settled.
 
+Overflow and spare clocks on the first layouts of the new flow
+---------------------------------------------------------------
+
+The working build of the flow above gave 5 tracks of overflow after repair
+on the base revision and 19 on the grade. The grade's own checks then
+failed the new spare-clock rule of the floorplan check on two groups::
+
+    FAIL spare clock: spare06_flop is clocked by clk, 16 of the 16 flops nearest spare06 at (232.86, 21.60) are on link_clk, the spare stage chose clk
+    FAIL spare clock: spare34_flop is clocked by lite_clk, 10 of the 16 flops nearest spare34 at (83.39, 177.93) are on clk, the spare stage chose lite_clk
+
+With flops only where 14 of 16 nearest flops agree, trials b4 (base) and g2
+(grade) stopped at the route stage's gate with 23 and 28 tracks, and again
+with 35 and 22 once each group's whole box had to be free. The overflow
+stood at the west edge of ``u_weight3``'s capture band (x 93.5 um, y 163 to
+177 um) and along the bank columns' pin edges, wherever the groups were.
+Before repair these layouts read 2 to 4 tracks. The same databases, routed
+globally anew after the repair in place of the incremental route, read 4
+tracks each, and the route stage now does so.
+
 Not run: a second seed, the ECO and metal revisions on the trial bases, and
 whole sign-off runs of any trial. The trials ran before the threshold swaps,
 the 290 ps slew aim and the 13 ps hold margin were added.

@@ -38,7 +38,8 @@ proc overflow {report} {
 }
 file delete $reports/congestion_route.rpt $reports/congestion_repair.rpt
 global_route -congestion_report_file $reports/congestion_route.rpt -verbose
-puts "global route overflow: [overflow $reports/congestion_route.rpt] tracks"
+set route_tracks [overflow $reports/congestion_route.rpt]
+puts "global route overflow: $route_tracks tracks"
 
 # timing on the global routes
 estimate_parasitics -global_routing
@@ -58,6 +59,8 @@ repair_timing -setup -setup_margin $setup_margin_route
 log_hold_cells route_setup func $before
 repair_hold 5 route_hold
 detailed_placement
+# the router keeps writing its last report file, so the incremental
+# route's overflow lands in congestion_route.rpt, after its count above
 global_route -end_incremental
 global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
@@ -73,7 +76,7 @@ timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow
 set tracks [overflow $reports/congestion_repair.rpt]
 puts "global route overflow after repair: $tracks tracks"
 set handle [open $reports/overflow.txt w]
-puts $handle "overflow_route [overflow $reports/congestion_route.rpt]"
+puts $handle "overflow_route $route_tracks"
 puts $handle "overflow_repair $tracks"
 close $handle
 if {$tracks > 20} {

@@ -167,6 +167,7 @@ lassign [placement] base_cells base_filler_sites
 load_parasitics $base_flow/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(PDET_SDC)
+keep_slew_margin
 set_propagated_clock [all_clocks]
 
 # edits
@@ -514,14 +515,18 @@ proc failing {timing check} {
 legalize $new_cells
 route_again $new_cells
 set after [extracted_timing $new_cells]
+set slew_over [sta::max_slew_violation_count]
 
 # repair, only where touched paths fail
+# Slew is repaired against the flow's aim of 290 ps: on the base layout of
+# release 1.3 the new gate that drives enable_q[6], east of both east bank
+# columns, read 353 ps at sign-off with no repair here.
 # Failing ends that no touched path reaches are taken out of timing while
 # repair runs, so that it changes nothing for them. Cell moves and the changes
 # to the clock tree that close near misses are left out, since the placement
 # and the tree are frozen.
 set repair_lines {}
-if {[failing $after setup] || [failing $after hold]} {
+if {[failing $after setup] || [failing $after hold] || $slew_over} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -546,6 +551,10 @@ if {[failing $after setup] || [failing $after hold]} {
     }
     remove_fillers
     global_route -start_incremental
+    if {$slew_over} {
+        lappend repair_lines "slew over [set ::flow_max_slew] ps on $slew_over pins"
+        repair_design
+    }
     if {[failing $after setup]} {
         repair_timing -setup -setup_margin 2 -skip_last_gasp
     }

@@ -63,14 +63,9 @@ read_spef $flow_dir/final.spef
 
 # leakage recovery
 # In release 1.2 the grade's repairs left 10.7 % of its cells in SLVT, and
-# most of them sat on paths with over 60 ps of setup slack. The ECO
-# revision runs this check with PDET_VT_RECOVERY=0, so that it changes no
-# threshold of the base layout.
-set swapped 0
-if {![info exists ::env(PDET_VT_RECOVERY)] || $::env(PDET_VT_RECOVERY)} {
-    set swapped [recover_vt $vt_recovery_margin $hold_keep]
-    puts $record "SLVT to LVT: $swapped cells, setup kept at $vt_recovery_margin ps and hold at $hold_keep ps"
-}
+# most of them sat on paths with over 60 ps of setup slack.
+set swapped [recover_vt $vt_recovery_margin $hold_keep]
+puts $record "SLVT to LVT: $swapped cells, setup kept at $vt_recovery_margin ps and hold at $hold_keep ps"
 
 proc late_ends {} {
     llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \

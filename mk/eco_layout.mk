@@ -15,10 +15,10 @@ $(ECO_FLOW_DIR)/edits.txt: $(call sum,flow/eco_patch.py $(ECO_NETLIST)) $(ECO_BA
 	  2>&1 | tee $(ECO_FLOW_DIR)/eco_patch.log
 
 $(ECO_FLOW_DIR)/final.odb: private FLOW_DIR = $(ECO_FLOW_DIR)
-$(ECO_FLOW_DIR)/final.odb: $(call sum,flow/eco_edge.tcl flow/extract.tcl flow/eco_setup.tcl flow/eco_common.tcl $(ECO_FLOW_DIR)/edits.txt) $(ECO_BASE_FLOW)/reports/eco.txt $(FLOW_COMMON)
+$(ECO_FLOW_DIR)/final.odb: $(call sum,flow/eco_edge.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_common.tcl $(ECO_FLOW_DIR)/edits.txt) $(ECO_BASE_FLOW)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_BASE_FLOW=$(ECO_BASE_FLOW) PDET_EDITS=$(ECO_FLOW_DIR)/edits.txt && $(call PNR,flow/eco_edge.tcl)
 	$(call EXTRACT,$(ECO_FLOW_DIR)/final.def,$(ECO_FLOW_DIR)/final.spef)
-	export PDET_VT_RECOVERY=0 && $(call PNR,flow/eco_setup.tcl)
+	$(call PNR,flow/eco_check.tcl)
 	$(call EXTRACT,$(ECO_FLOW_DIR)/final.def,$(ECO_FLOW_DIR)/final.spef)
 
 $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef $(ECO_FLOW_DIR)/reports/eco_edge.txt: $(ECO_FLOW_DIR)/final.odb

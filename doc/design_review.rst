@@ -183,8 +183,10 @@ Bench runs are named by their ``test`` setting.
        900 ps at 0.909 ns, the grade's layout reads +2.8 ps on the pixel
        inputs, +4.8 ps on ``det_tready`` and -4.7 ps on the AXI4-Lite
        inputs (layout tool's extraction), so it does not meet the 1.0 GHz
-       delays on every port.
-     - r13; *pdet integration*, section Speed grade at 1.1 GHz
+       delays on every port. The layout of release 1.3, on OpenROAD's
+       extraction, reads +54.4, +8.5 and +128.2 ps there and meets them on
+       every port.
+     - r13, r20; *pdet integration*, section Speed grade at 1.1 GHz
    * - R16
      - The plan's body still describes six weight banks in 140.4 um columns,
        while ``OFFSETS`` is 8. Eight banks in two columns would stack

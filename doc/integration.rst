@@ -6,8 +6,8 @@ layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
 (0.63 V, 100 C), TT and FF in a functional and a scan-shift mode. The SoC
 carries two instances, one for each forward camera. What the ports do is
 given in *pdet interface*. This document gives what integration must know and
-keep. Figures are those of the base revision in run r18, the clean build of
-release 1.2, unless another run is named, and those of the ECO and metal
+keep. Figures are those of the base revision in run r20, the clean build of
+release 1.3, unless another run is named, and those of the ECO and metal
 revisions and of the 1.1 GHz speed grade are given at the end.
 
 Hand-off
@@ -87,18 +87,18 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 200 MHz
-     - 316.1 / 186.3 ps
-     - 22.0 ps
+     - 321.5 / 189.1 ps
+     - 12.0 ps
    * - ``lite_clk``
      - 500 MHz, rising with every second ``clk`` rising edge
      - 200 MHz
-     - 304.8 / 179.9 ps
-     - 17.9 ps
+     - 310.7 / 184.0 ps
+     - 25.4 ps
    * - ``link_clk``
      - 800 MHz, asynchronous to the other two
      - 200 MHz
-     - 259.6 / 159.5 ps
-     - 2.4 ps
+     - 266.3 / 162.5 ps
+     - 4.4 ps
 
 Paths between ``clk`` and ``lite_clk`` are timed as synchronous. The SoC must
 deliver the two at the ports within 30 ps of each other, in either direction,
@@ -194,8 +194,10 @@ three resets are held inactive.
 Hold margin
 -----------
 
-The layout flow repairs every endpoint whose hold slack is below 12 ps by its
-own extraction. At FF, the corner that sets the hold margin, sign-off gives:
+The layout flow repairs every endpoint whose hold slack is below 13 ps, on
+OpenROAD's extraction of the routed layout, which sign-off also uses, and
+stops a layout whose final wires read under 10 ps. At FF, the corner that
+sets the hold margin, sign-off gives:
 
 .. list-table::
    :header-rows: 1
@@ -204,23 +206,22 @@ own extraction. At FF, the corner that sets the hold margin, sign-off gives:
      - worst hold slack at FF
      - where
    * - every path of the functional mode
-     - 7.6 ps
-     - the input ``link_in_data[364]`` to its stage-1 register
-   * - registers to output ports
-     - 50.1 ps
-     - ``link_out_data[410]``
+     - 13.0 ps
+     - a scan hop inside ``u_lane_sum``; the AXI4-Lite input
+       ``cfg_wdata[14]`` has 13.1 ps
    * - every path of the shift mode
-     - 11.3 ps
-     - a scan hop
+     - 13.0 ps
+     - the same scan hop
 
 Input ports are among the paths of the first row, so they keep at least
-7.6 ps. The flow repairs them to 12 ps on its own extraction, and sign-off's
-extraction reads up to 5 ps less on the link inputs (r08, and r18 again).
-The top therefore has at least 7.6 ps for its own clock skew to the link
-inputs beyond the block's 8 ps hold uncertainty. On the r09 layout the flow's
-extraction gave the stream and configuration inputs 27.7 ps
-(``make hold-report``), which r18 did not run. At TT the worst hold is
-16.4 ps and at SS 30.9 ps.
+13.0 ps beyond the block's 8 ps hold uncertainty, for the top's own clock
+skew to the inputs. Until release 1.2 the flow repaired on its own
+extraction, which read the ``link_clk`` trunk early and left the link inputs
+up to 5 ps short of its margin at sign-off (r19). The port budgets refer to
+one register near each tree's mean latency, and a small change of the
+layout can move that register: on the ECO revision it moved the AXI4-Lite
+inputs by 5.5 ps before the last check mended them (r20). At TT the worst
+hold is 20.7 ps and at SS 30.3 ps.
 
 Pins and layers
 ---------------
@@ -267,8 +268,8 @@ between them, so each net has a strap every 21.6 um. The first VSS strap lies
 6.76 um from the west edge of the die and the first VDD strap 9.96 um from it.
 The top grid must reach every strap.
 
-On the workload the block takes 89.47 mW at SS, 73.2 mW of it the SRAMs'
-stated power. Sign-off's static drop, fed at the M9 straps, is:
+On the workload the block takes 89.38 mW at SS, 73.2 mW of it the SRAMs'
+stated power, and 2.18 mW of it leakage. Sign-off's static drop, fed at the M9 straps, is:
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,7 @@ matches nothing, on an ideal clock, on a port with neither a delay nor a
 bound, on an unconstrained endpoint of the functional mode and on a failing
 path. ``make handoff`` first runs it on a copy that names a missing register,
 which must fail. Fill and tap cells have no Liberty view and link as empty
-boxes. On the r18 layout the worst slack of each mode and corner reads:
+boxes. On the r20 layout the worst slack of each mode and corner reads:
 
 .. list-table::
    :header-rows: 1
@@ -330,26 +331,26 @@ boxes. On the r18 layout the worst slack of each mode and corner reads:
      - sign-off (ps)
      - hand-off files (ps)
    * - setup, functional, SS / TT / FF
-     - 17.0 / 185.5 / 261.0
-     - 10.6 / 186.5 / 262.5
+     - 36.8 / 182.7 / 255.4
+     - 31.9 / 181.4 / 256.3
    * - hold, functional, SS / TT / FF
-     - 30.9 / 16.4 / 7.6
-     - 32.8 / 21.5 / 12.3
+     - 30.3 / 20.7 / 13.0
+     - 30.4 / 20.1 / 12.5
    * - setup, shift, SS
-     - 2,195.3
-     - 2,197.5
+     - 2,113.5
+     - 2,114.6
    * - hold, shift, FF
-     - 11.3
-     - 12.3
+     - 13.0
+     - 12.5
 
-The hand-off files read the link input ``link_in_data[364]`` 4.7 ps better
-at FF than sign-off does, so a top should budget hold at the inputs with
-sign-off's 7.6 ps.
+The hand-off files read hold at FF 0.5 ps below sign-off, and a top should
+budget with the lower of the two.
 
 The differences come from the parasitics. ``pdet.spef`` is the layout tool's
-extraction, which gave 4.6 % more net capacitance than sign-off's own
-extraction on the r08 layout, so the worst setup at SS reads lower here
-(7.7 ps on r08, 6.4 ps on r18). On the r08 layout, where the comparison was made in full, the hand-off
+extraction, written with the views, while sign-off and the flow's last
+stages use OpenROAD's. The layout tool's gave 4.6 % more net capacitance on
+the r08 layout, so the worst setup at SS reads lower here (7.7 ps on r08,
+4.9 ps on r20). On the r08 layout, where the comparison was made in full, the hand-off
 constraints on sign-off's extraction gave sign-off's figures within 1.2 ps on
 every path inside the block. On the ports the single reference register moved
 the figures by up to 4 ps, and the worst link-input hold at FF read 6.1 ps
@@ -407,7 +408,7 @@ folders ``build/handoff/base``, ``build/handoff/eco`` and
 Speed grade at 1.1 GHz
 ----------------------
 
-The grade ``pdet_1100`` (run r18) is the base revision's RTL laid out again
+The grade ``pdet_1100`` (run r20) is the base revision's RTL laid out again
 for a 0.909 ns ``clk`` on the same outline, floorplan, pins, grid and scan
 chains. It replaces the base revision at the same place in the SoC floorplan
 with no change at the top: ``make handoff`` checks its pin order file
@@ -423,8 +424,8 @@ What differs at the ports:
    :header-rows: 1
 
    * - item
-     - base revision (r18)
-     - 1.1 GHz grade (r18)
+     - base revision (r20)
+     - 1.1 GHz grade (r20)
    * - ``clk`` / ``lite_clk`` in the functional mode
      - 1.0 GHz / 500 MHz
      - 1.1 GHz (0.909 ns) / 550 MHz (1.818 ns)
@@ -439,26 +440,34 @@ What differs at the ports:
      - as given above
      - the same
    * - mean insertion delay at SS: ``clk``, ``lite_clk``, ``link_clk``
-     - 316.1, 304.8, 259.6 ps
-     - 322.4, 310.2, 248.4 ps
+     - 321.5, 310.7, 266.3 ps
+     - 323.1, 330.4, 230.0 ps
    * - at FF
-     - 186.3, 179.9, 159.5 ps
-     - 190.4, 180.5, 146.5 ps
-   * - worst hold at FF inside the block, and at the outputs
-     - 7.6 ps (the input ``link_in_data[364]``), 50.1 ps
-     - 11.2 ps, 55.8 ps
+     - 189.1, 184.0, 162.5 ps
+     - 189.8, 193.8, 139.5 ps
+   * - worst hold at FF in either mode
+     - 13.0 ps
+     - 13.0 ps
    * - power at SS on the workload
-     - 89.62 mW, SRAMs at 33.5 mW stated
-     - 97.85 mW, SRAMs at 36.85 mW stated
+     - 89.38 mW, SRAMs at 33.5 mW stated
+     - 97.49 mW, SRAMs at 36.85 mW stated
    * - static drop at SS, VDD / VSS
      - 1.466 % / 1.081 %
-     - 1.606 % (10.1 mV) / 1.185 % (7.5 mV)
+     - 1.607 % (10.1 mV) / 1.185 % (7.5 mV)
 
 The SoC must deliver ``lite_clk`` at 550 MHz with the grade, from the source
 of ``clk``: at 500 MHz its edges would drift against those of a 1.1 GHz
 ``clk``, and every timed path between the two would fail. The port budgets
 keep the share of the cycle that the base revision's have, so the SoC's own
-paths to and from the ports must arrive within 410, 365 and 820 ps.
+paths to and from the ports must arrive within 410, 365 and 820 ps. Timed
+against the 1.0 GHz block's 450, 400 and 900 ps instead, at 0.909 ns on the
+grade's final layout and extraction of r20, the worst setup slack at SS is
++54.4 ps at the pixel inputs, +8.5 ps at ``det_tready``, +128.2 ps at the
+AXI4-Lite inputs, and +80.6 and +453.3 ps at the stream and AXI4-Lite
+outputs, so this layout also meets those delays on every port (finding R15
+of *Design review*; the r13 layout missed them by 4.7 ps at the AXI4-Lite
+inputs). Sign-off was not run with them, so the locked budgets stay the
+grade's contract.
 The top grid's share of the 2 % drop limit shrinks with the grade: at most
 0.394 % (2.5 mV) on VDD and 0.815 % (5.1 mV) on VSS up to the straps of each
 instance, if the SoC holds its cells to the same 2 %. ``lite_clk`` must still

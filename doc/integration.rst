@@ -366,11 +366,12 @@ ECO and metal revisions
 
 The ECO revision keeps ports, pins, pin order, outline and clock tree, and
 its macros and grid are those of the base revision, as sign-off's frozen
-check confirms. It differs in 15 gates of the pair-enable logic, which add no
+check confirms. It differs in 16 cells of the pair-enable logic, one of them
+a slew buffer, and in 10 delay cells at the AXI4-Lite inputs, which add no
 clock sink and no scan flop. The metal revision keeps all that and every cell
-in its place, fill included, and differs only in the wiring of 40 nets on M1
+in its place, fill included, and differs only in the wiring of 39 nets on M1
 to M7, which connect 17 spare cells. The views of either replace the base
-revision's without a change at the top. Their figures (run r18):
+revision's without a change at the top. Their figures (run r20):
 
 .. list-table::
    :header-rows: 1
@@ -380,25 +381,25 @@ revision's without a change at the top. Their figures (run r18):
      - ECO revision
      - metal revision
    * - setup, functional, SS / TT / FF
-     - 17.0 / 185.5 / 261.0 ps
-     - 17.0 / 186.9 / 260.9 ps
-     - 17.0 / 185.4 / 260.9 ps
-   * - worst hold at FF, functional mode and outputs
-     - 7.6 ps, 50.1 ps
-     - 7.6 ps, 50.1 ps
-     - 7.6 ps, 50.1 ps
+     - 36.8 / 182.7 / 255.4 ps
+     - 36.7 / 182.1 / 255.1 ps
+     - 36.8 / 182.0 / 255.7 ps
+   * - worst hold at FF, either mode
+     - 13.0 ps
+     - 13.0 ps
+     - 13.0 ps
    * - insertion delay at SS: clk, lite_clk, link_clk
-     - 316.1, 304.8, 259.6 ps
-     - 316.1, 304.8, 259.6 ps
-     - 316.1, 305.2, 259.6 ps
+     - 321.5, 310.7, 266.3 ps
+     - 321.6, 311.1, 266.3 ps
+     - 321.5, 311.2, 266.3 ps
    * - static drop, VDD / VSS
      - 1.466 % / 1.081 %
      - 1.466 % / 1.081 %
      - 1.466 % / 1.081 %
    * - power at SS on the workload
-     - 89.62 mW
-     - 89.62 mW
-     - 89.62 mW
+     - 89.38 mW
+     - 89.38 mW
+     - 89.38 mW
 
 The three revisions are therefore interchangeable at the ports, and a top
 closed with one holds with the others within these figures. The hand-off
@@ -482,12 +483,12 @@ revision), and the spare map of each comes with its hand-off folder. A late chan
 them in metal alone, on the layout as delivered.
 
 The edge-pair change is delivered in two forms with the same function, proved
-equal to the same patched RTL. The ECO revision adds 15 cells and keeps
+equal to the same patched RTL. The ECO revision adds 26 cells and keeps
 macros, pins, clock tree and grid, so it replaces the base revision while the
 base layers are still open. The metal revision changes no cell, fill
 included, and only the wiring on M1 to M7, so it replaces the base revision
 once the base layers are made: only the masks that its changed-layers record
-lists are made again, 13 of them in r18 (M1 to M7 and V1 to V6). Both keep the base revision's ports, pins, pin order,
+lists are made again, 13 of them in r20 (M1 to M7 and V1 to V6). Both keep the base revision's ports, pins, pin order,
 outline and clock tree, and their views replace the base revision's without a
 change at the top.
 

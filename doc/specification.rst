@@ -1186,8 +1186,10 @@ between macros. A tile that holds a pair-enable register of field A, four
 window-compare registers or 20 configuration cells gets two groups instead,
 at the free points with the least cell area within 4 um of them, no further
 than 12 um from the centre of those cells and at least 8 um apart. Placed at
-the centre itself, as in release 1.2, the groups in field A added 20 to 25
-tracks of global-route overflow at the edge of a capture band.
+the centre itself, as in release 1.2, the groups in field A reached into a
+capture band. Every point of a group's box must be free. That gives 37
+groups, 19 with a flop, and 463 cells on the 1.0 GHz layouts, and 36, 17 and
+449 on the grade's.
 
 The floorplan and scan check holds every layout to this: each group whole,
 no spare in a keep-out, every unused spare input on its group's tie, no

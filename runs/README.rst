@@ -196,11 +196,29 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 30 (base) and 3 (grade) after repair, routed with no violation
      - 0 router; deck DRC pass
      - 6,447.1 (base, metal), 6,447.3 (ECO), 6,508.0 (grade), final with taps
+   * - `r19 <r19_recovery_trace.rst>`_
+     - ef9880a (1.2 layouts), trials on the recovery flow up to 3353387
+     - trace of the 1.2 layouts; trial layouts in a scratch build
+     - +57.2 (trial b2, partial sign-off run)
+     - 0
+     - +10.7 ps func FF (trial b2)
+     - 5 (b2), 15 (grade trial g1); 22 to 35 with the incremental route
+     - not run
+     - not kept
+   * - `r20 <r20_release_1_3.rst>`_
+     - fa78522 clean build, ECO revision at c5c8450
+     - base, ECO, metal and 1.1 GHz grade, recorded and release runs, own checks
+     - +36.8 (base), +36.7 (ECO), +37.9 (grade) worst at sign-off
+     - 0
+     - +13.0 ps (1.0 GHz), +13.0 ps (grade) func FF
+     - 4 (base) and 4 (grade) after repair, routed with no violation
+     - 0 router; deck DRC pass
+     - 6,326.5 (base, metal), 6,328.4 (ECO), 6,355.4 (grade), final with taps
 
-``pdet_place.png`` is the placed layout of r07, ``pdet_route.png`` the routed
-layout of the base revision in r18 (``make route-picture``),
-``pdet_eco_area.png`` the part of the ECO revision's layout that r10 edited,
-``pdet_1100_route.png`` the routed layout of the 1.1 GHz grade in r18
-(``make grade-route-picture``), and ``pdet_metal_area.png`` the pair-enable
-area of the metal revision in r18, with the spares that it used picked out
-(``make metal-picture``).
+``pdet_place.png`` is the placed layout of the base revision in r20
+(``make picture``), ``pdet_route.png`` the routed layout of the base revision
+in r20 (``make route-picture``), ``pdet_eco_area.png`` the part of the ECO
+revision's layout that r10 edited, ``pdet_1100_route.png`` the routed layout
+of the 1.1 GHz grade in r20 (``make grade-route-picture``), and
+``pdet_metal_area.png`` the pair-enable area of the metal revision in r20,
+with the spares that it used picked out (``make metal-picture``).

@@ -36,7 +36,8 @@ flow (`flow/README.rst`, section Recovery plan of release 1.3):
 
 - Hold repair no longer pads ends that meet its margin, which had put 1,206
   delay cells behind 9 failing ends at global route. The hold cells fell from
-  2,885 to 1,431 on the base layout and from 3,357 to 1,280 on the grade.
+  2,885 (r18) to 1,431 (r20) on the base layout and from 3,357 to 1,280 on
+  the grade.
 - The ECO stage and a new last check (`flow/eco_setup.tcl`) repair on
   OpenROAD's extraction, as sign-off reads the layout, with a hold margin of
   13 ps. The router's own extraction had read the `link_clk` trunk up to
@@ -120,7 +121,9 @@ freeze) records, and this release changed no RTL. The edge-pair change is the
 patch in `eco/`, which the ECO and metal revisions share, and the grade
 changes no RTL. No item is pending.
 
-Every recovery target of release 1.3 is met on every revision: functional
+Every recovery target of release 1.3 is met on every revision, by sign-off's
+figures of r20 (layouts of commit fa78522, the ECO revision of c5c8450) and
+the flow's hold-cell, threshold and overflow reports of the same build: functional
 setup at SS of at least +30 ps (+36.7 to +37.9), hold at FF of at least
 +10 ps in both modes (+13.0), worst slew at most 300 ps (256.6 to 271.8),
 hold cells within 2,166 and 2,288 (1,431 and 1,280, spares included),

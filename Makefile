@@ -38,7 +38,7 @@ $(SUMS)/%.sum: % FORCE
 
 FORCE:
 
-.PHONY: all test model cases-check bench gradient-proof synth place picture route-picture check-floorplan check-targets check-clocks equiv early clean FORCE
+.PHONY: all test model cases-check bench gradient-proof synth place picture route-picture clock-picture check-floorplan check-targets check-clocks equiv early clean FORCE
 
 all: place
 
@@ -104,17 +104,36 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_r
 # where setup or hold still fails; its report is written either way. Its
 # decisions and the last check rest on OpenROAD's extraction, as sign-off's
 # do: the routed DEF is extracted before the ECO, and final.def after it and
-# after the check, in sessions of their own.
+# after the check, in sessions of their own. The route stage writes final.*
+# too, so a changed route script takes the ECO stage again even where the
+# routed database comes out the same.
+# The last report and the clock report take a session a corner, as sign-off
+# does, and each corner's log is kept.
+define FINAL_REPORT
+export PDET_CORNER=SS && $(call PNR,flow/final_report.tcl)
+mv $(FLOW_DIR)/final_report.log $(FLOW_DIR)/final_report_SS.log
+export PDET_CORNER=FF && $(call PNR,flow/final_report.tcl)
+mv $(FLOW_DIR)/final_report.log $(FLOW_DIR)/final_report_FF.log
+for mode in "" _shift; do \
+  cat $(FLOW_DIR)/reports/timing_final$${mode}_SS.txt > $(FLOW_DIR)/reports/timing_final$${mode}.txt; \
+  tail -n +2 $(FLOW_DIR)/reports/timing_final$${mode}_FF.txt >> $(FLOW_DIR)/reports/timing_final$${mode}.txt; \
+done
+endef
+define CLOCK_REPORT
+export PDET_CORNER=$(1) && $(call PNR,flow/clock_report.tcl)
+mv $(FLOW_DIR)/clock_report.log $(FLOW_DIR)/clock_report_$(1).log
+endef
+
 EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) PDET_EXTRACT_DEF=$(1) PDET_EXTRACT_SPEF=$(2) \
 	openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
-$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/route.tcl flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
 	$(call EXTRACT,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/7_route_rcx.spef)
 	$(call PNR,flow/eco.tcl)
 	$(call EXTRACT,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.spef)
 	$(call PNR,flow/eco_setup.tcl)
 	$(call EXTRACT,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.spef)
-	$(call PNR,flow/final_report.tcl)
+	$(FINAL_REPORT)
 
 $(FLOW_DIR)/final.gds: $(call sum,flow/gds.py) $(FLOW_DIR)/reports/eco.txt
 	$(PYTHON) flow/gds.py $(FLOW_DIR) 2>&1 | tee $(FLOW_DIR)/gds.log
@@ -144,6 +163,13 @@ $(FLOW_DIR)/final.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/final.def)
 	PDET_FLOW=$(FLOW_DIR) PDET_PICTURE_STAGE=final PDET_PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
 
+# the clk tree over the final layout
+clock-picture: $(FLOW_DIR)/final_clock.png
+
+$(FLOW_DIR)/final_clock.png: $(call sum,flow/picture.tcl $(FLOW_DIR)/final.def)
+	PDET_FLOW=$(FLOW_DIR) PDET_PICTURE_STAGE=final PDET_PICTURE_CLOCK=clk QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl
+
 # floorplan, spare and scan targets, with the check's own bad cases first
 check-floorplan: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_floorplan.py --selftest
@@ -156,11 +182,14 @@ check-targets: $(FLOW_DIR)/5_place.def
 	$(PYTHON) flow/check_targets.py --selftest
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/5_place.def --grade $(GRADE)
 
-# clock skew and insertion delay at the port registers of the final layout
-# The corners run one after the other, each in a session of its own.
+# clock skew and insertion delay at the port registers of the final layout,
+# and the trees' latency at every register, gate and SRAM clock pin
+# The corners run one after the other, each in a session of its own. TT gives
+# the insertion delays for the integration notes only.
 $(FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
-	export PDET_CORNER=SS && $(call PNR,flow/clock_report.tcl)
-	export PDET_CORNER=FF && $(call PNR,flow/clock_report.tcl)
+	$(call CLOCK_REPORT,SS)
+	$(call CLOCK_REPORT,FF)
+	$(call CLOCK_REPORT,TT)
 	cat $(FLOW_DIR)/reports/clocks_ports_SS.txt $(FLOW_DIR)/reports/clocks_ports_FF.txt > $@
 
 check-clocks: $(FLOW_DIR)/reports/clocks_ports.txt
@@ -221,11 +250,14 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%: handoff eco-equiv meta
 	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # floorplan and scan, threshold share, port-register clocks, scan shift and four-state reset
-own-checks: $(FLOW_DIR)/final.def
+own-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/clocks_ports.txt
 	$(PYTHON) flow/check_floorplan.py --start $(FLOW_DIR)/1_swap.def --placed $(FLOW_DIR)/final.def \
 	  --spare-list $(FLOW_DIR)/reports/spares.rpt
 	$(PYTHON) flow/check_targets.py vt $(FLOW_DIR)/final.def --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py hold $(FLOW_DIR)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py setup $(FLOW_DIR)/reports/timing_final.txt --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py tree $(FLOW_DIR)/reports/tree_built.txt $(FLOW_DIR)/final.def
+	$(PYTHON) flow/check_targets.py latency $(FLOW_DIR)/reports/clocks_tree_SS.txt --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py overflow $(FLOW_DIR)/reports/overflow.txt
 	$(PYTHON) flow/check_targets.py slew $(FLOW_DIR)/reports/slew.txt
 	$(MAKE) check-clocks scan-sim xprop
@@ -234,6 +266,9 @@ own-checks-eco: $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/clocks_ports.txt $(BUI
 	$(PYTHON) flow/check_floorplan.py --placed $(ECO_FLOW)/final.def --spare-list $(FLOW_DIR)/reports/spares.rpt
 	$(PYTHON) flow/check_targets.py vt $(ECO_FLOW)/final.def --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py hold $(ECO_FLOW)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py setup $(ECO_FLOW)/reports/timing_final.txt --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py tree $(FLOW_DIR)/reports/tree_built.txt $(ECO_FLOW)/final.def
+	$(PYTHON) flow/check_targets.py latency $(ECO_FLOW)/reports/clocks_tree_SS.txt --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py clocks $(ECO_FLOW)/reports/clocks_ports.txt
 	$(PYTHON) tests/scan/scan_sim.py --work $(BUILD)/eco/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(ECO_FLOW)/final.v
 	$(MAKE) xprop XPROP_NETLIST=$(ECO_FLOW)/final.v XPROP_DIR=$(BUILD)/eco/xprop XPROP_DESIGN=$(BUILD)/eco/design.json

@@ -1,12 +1,17 @@
 """Targets that sign-off does not measure: the SLVT share of the cells, the hold
-cells of a final layout, skew and insertion delay of the clock at the registers
-that serve the ports, global-route overflow after repair and the worst slew.
+cells of a final layout, functional setup at SS against release 1.3's, skew and insertion delay of the clock at the registers
+that serve the ports, global-route overflow after repair, the worst slew, and
+how far the clock-tree cells stand from where their tree was built, and the
+trees' latency, spread and SRAM clock offsets at SS.
 
     python3 flow/check_targets.py vt DEF [--grade 1000|1100]
     python3 flow/check_targets.py hold DEF --grade 1000|1100
+    python3 flow/check_targets.py setup REPORT --grade 1000|1100
     python3 flow/check_targets.py clocks REPORT
     python3 flow/check_targets.py overflow REPORT
     python3 flow/check_targets.py slew REPORT
+    python3 flow/check_targets.py tree BUILT DEF
+    python3 flow/check_targets.py latency REPORT --grade 1000|1100
     python3 flow/check_targets.py --selftest
 
 Exit 0 when the target holds, 1 on a miss, 2 when a file cannot be read or a
@@ -28,8 +33,12 @@ GRADE_SLVT_SHARE_MAX = {"1100": 8.4}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
-# hold repair names its cells hold<n>
-HOLD_CELLS_MAX = {"1000": 2166, "1100": 2288}
+# hold repair names its cells hold<n>; release 1.3's counts of the base and
+# the grade are the ceiling for every revision
+HOLD_CELLS_MAX = {"1000": 1431, "1100": 1280}
+
+# functional setup at SS stays at release 1.3's figure at sign-off
+SETUP_MIN_PS = {"1000": 36.8, "1100": 37.9}
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
 DELAY_CELL = re.compile(r"^HB")
 
@@ -43,6 +52,19 @@ OVERFLOW_KEYS = ("overflow_route", "overflow_repair")
 # the release keeps 20 ps of margin under the libraries' slew limit
 SLEW_MAX_PS = 300.0
 SLEW_LIMIT_PS = 320.0
+
+# a clock-tree cell stays within 3 um of where its tree was built
+TREE_MOVE_MAX_UM = 3.0
+
+# trees at SS on the final layout: clk spread and mean latency at the
+# registers, the other clocks' spread no worse than release 1.3's, and every
+# SRAM clock pin within 10 ps of its 80 ps lead on its launching registers
+CLK_SPREAD_MAX_PS = 40.0
+CLK_MEAN_MAX_PS = 340.0
+SPREAD_MAX_PS = {"1000": {"lite_clk": 40.6, "link_clk": 7.9}, "1100": {"lite_clk": 33.0, "link_clk": 8.3}}
+SRAM_OFFSET_PS = 80.0
+SRAM_OFFSET_TOLERANCE_PS = 10.0
+SRAM_COUNT = 14
 
 CASES = Path(__file__).resolve().parent.parent / "tests/cases"
 SELFTEST = CASES / "targets_bad"
@@ -73,6 +95,119 @@ def components(def_path):
     if len(found) != int(body.group(1)):
         raise CannotRun(f"{def_path} lists {len(found)} components, its header says {body.group(1)}")
     return found
+
+
+def placements(def_path):
+    """Lower-left corner in um of every placed component of a DEF."""
+    try:
+        text = Path(def_path).read_text()
+    except OSError as error:
+        raise CannotRun(f"cannot read {def_path}: {error.strerror}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    body = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not body:
+        raise CannotRun(f"{def_path} has no UNITS or no COMPONENTS section")
+    scale = float(units.group(1))
+    found = {}
+    for entry in body.group(2).split(";"):
+        name = re.match(r"\s*-\s+(\S+)\s+\S+", entry)
+        if not name:
+            if entry.strip():
+                raise CannotRun(f"unparsed component in {def_path}: {entry.strip()[:80]}")
+            continue
+        where = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if where:
+            found[name.group(1).replace("\\", "")] = (int(where.group(1)) / scale, int(where.group(2)) / scale)
+    if len(found) == 0:
+        raise CannotRun(f"{def_path} has no placed component")
+    return found
+
+
+def check_tree(built_path, def_path):
+    """BUILT has lines 'NAME MASTER X Y' in um, written when the trees were built."""
+    built = {}
+    for line in read_lines(built_path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            built[fields[0].replace("\\", "")] = (float(fields[2]), float(fields[3]))
+        except (IndexError, ValueError):
+            raise CannotRun(f"unparsed line in {built_path}: {line}")
+        if len(fields) != 4:
+            raise CannotRun(f"unparsed line in {built_path}: {line}")
+    if not built:
+        raise CannotRun(f"{built_path} lists no clock-tree cell")
+    placed = placements(def_path)
+    missing = [name for name in built if name not in placed]
+    moves = sorted(((abs(x - placed[name][0]) + abs(y - placed[name][1]), name)
+                    for name, (x, y) in built.items() if name in placed), reverse=True)
+    far = [(move, name) for move, name in moves if move > TREE_MOVE_MAX_UM]
+    largest = f"{moves[0][0]:.2f} um ({moves[0][1]})" if moves else "none"
+    print(f"clock-tree cells {len(built)}, {len(missing)} gone, largest move {largest}, "
+          f"{len(far)} over {TREE_MOVE_MAX_UM:g} um")
+    good = True
+    if missing:
+        print(f"FAIL tree: {len(missing)} clock-tree cells are gone from the layout, {missing[0]} first")
+        good = False
+    for move, name in far[:10]:
+        print(f"FAIL tree: {name} stands {move:.2f} um from where its tree was built")
+    if far:
+        good = False
+    if good:
+        print("clock-tree cells where their trees were built")
+    return good
+
+
+def check_latency(report_path, grade):
+    """REPORT has lines 'clock NAME SS MEAN MIN MAX COUNT', 'gate NAME SS MEAN MIN MAX COUNT'
+    and 'sram NAME SS LAUNCH_MEAN PIN OFFSET COUNT', all in ps."""
+    clocks, srams = {}, {}
+    for line in read_lines(report_path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 7 or fields[0] not in ("clock", "gate", "sram") or fields[2] != "SS":
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        try:
+            values = [float(field) for field in fields[3:6]]
+        except ValueError:
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        if fields[0] == "clock":
+            clocks[fields[1]] = values
+        elif fields[0] == "sram":
+            srams[fields[1]] = values[2]
+    missing = [name for name in ["clk", *SPREAD_MAX_PS[grade]] if name not in clocks]
+    if missing:
+        raise CannotRun(f"{report_path} lacks the clock {missing[0]}")
+    if len(srams) != SRAM_COUNT:
+        raise CannotRun(f"{report_path} gives {len(srams)} SRAM clock pins, not {SRAM_COUNT}")
+    good = True
+    mean, low, high = clocks["clk"]
+    print(f"clk at SS: mean {mean:.1f} ps (at most {CLK_MEAN_MAX_PS:g}), spread {high - low:.1f} ps "
+          f"(at most {CLK_SPREAD_MAX_PS:g})")
+    if mean > CLK_MEAN_MAX_PS:
+        print(f"FAIL latency: clk mean {mean:.1f} ps at SS, above {CLK_MEAN_MAX_PS:g} ps")
+        good = False
+    if high - low > CLK_SPREAD_MAX_PS:
+        print(f"FAIL latency: clk spread {high - low:.1f} ps at SS, above {CLK_SPREAD_MAX_PS:g} ps")
+        good = False
+    for name, limit in SPREAD_MAX_PS[grade].items():
+        mean, low, high = clocks[name]
+        print(f"{name} at SS: spread {high - low:.1f} ps (at most {limit:g}, release 1.3)")
+        if high - low > limit:
+            print(f"FAIL latency: {name} spread {high - low:.1f} ps at SS, above {limit:g} ps")
+            good = False
+    far = {name: offset for name, offset in srams.items()
+           if abs(offset - SRAM_OFFSET_PS) > SRAM_OFFSET_TOLERANCE_PS}
+    print(f"SRAM clock offsets at SS {min(srams.values()):.1f} to {max(srams.values()):.1f} ps, "
+          f"goal {SRAM_OFFSET_PS:g} +- {SRAM_OFFSET_TOLERANCE_PS:g} ps")
+    for name, offset in sorted(far.items()):
+        print(f"FAIL latency: {name} clock pin {offset:.1f} ps ahead of its launching registers")
+        good = False
+    if good:
+        print("trees within the targets")
+    return good
 
 
 def vt_counts(def_path):
@@ -117,6 +252,38 @@ def check_hold(def_path, grade):
         print(f"FAIL hold: {len(masters)} hold cells, {len(masters) - limit} over the {limit} of grade {grade}")
         return False
     print("hold cells within the target")
+    return True
+
+
+def check_setup(report_path, grade):
+    """REPORT is timing_final.txt: a header, then 'CLOCK CORNER WNS TNS FAILING HOLD_WNS HOLD_TNS FAILING'
+    for each clock at the slow and the fast corner."""
+    lines = read_lines(report_path)
+    if not lines or not lines[0].startswith("clock"):
+        raise CannotRun(f"{report_path} has no header")
+    slow = {}
+    corners = set()
+    for line in lines[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 8:
+            raise CannotRun(f"unparsed line in {report_path}: {line}")
+        corners.add(fields[1])
+        if fields[1] == "slow":
+            try:
+                slow[fields[0]] = float(fields[2])
+            except ValueError:
+                raise CannotRun(f"unparsed line in {report_path}: {line}")
+    if corners != {"slow", "fast"} or len(slow) != 3:
+        raise CannotRun(f"{report_path} does not give three clocks at the slow and the fast corner")
+    clock, worst = min(slow.items(), key=lambda item: item[1])
+    limit = SETUP_MIN_PS[grade]
+    print(f"functional setup at SS {worst:.1f} ps ({clock}), at least {limit:g} ps for grade {grade}")
+    if worst < limit:
+        print(f"FAIL setup: {worst:.1f} ps at SS on {clock}, under {limit:g} ps")
+        return False
+    print("setup within the target")
     return True
 
 
@@ -221,6 +388,12 @@ def selftest():
         ("hold", check_hold, (SELFTEST / "hold_many.def", "1000"), "miss"),
         ("hold", check_hold, (SELFTEST / "hold_many.def", "1100"), "miss"),
         ("hold", check_hold, (GOOD / "hold_limit.def", "1000"), "pass"),
+        ("hold", check_hold, (SELFTEST / "hold_over.def", "1000"), "miss"),
+        ("setup", check_setup, (SELFTEST / "setup_short.txt", "1000"), "miss"),
+        ("setup", check_setup, (SELFTEST / "setup_corner.txt", "1000"), "cannot run"),
+        ("setup", check_setup, (GOOD / "setup.txt", "1000"), "pass"),
+        ("setup", check_setup, (GOOD / "setup_grade.txt", "1000"), "pass"),
+        ("setup", check_setup, (GOOD / "setup_grade.txt", "1100"), "miss"),
         ("clocks", check_clocks, (SELFTEST / "clocks_skewed.txt",), "miss"),
         ("clocks", check_clocks, (SELFTEST / "clocks_unparsed.txt",), "cannot run"),
         ("overflow", check_overflow, (SELFTEST / "overflow_high.txt",), "miss"),
@@ -229,6 +402,16 @@ def selftest():
         ("slew", check_slew, (SELFTEST / "slew_high.txt",), "miss"),
         ("slew", check_slew, (SELFTEST / "slew_unparsed.txt",), "cannot run"),
         ("slew", check_slew, (GOOD / "slew.txt",), "pass"),
+        ("tree", check_tree, (SELFTEST / "tree_built.txt", SELFTEST / "tree_moved.def"), "miss"),
+        ("tree", check_tree, (SELFTEST / "tree_built.txt", SELFTEST / "tree_gone.def"), "miss"),
+        ("tree", check_tree, (SELFTEST / "tree_unparsed.txt", GOOD / "tree_kept.def"), "cannot run"),
+        ("tree", check_tree, (SELFTEST / "tree_built.txt", GOOD / "tree_kept.def"), "pass"),
+        ("latency", check_latency, (SELFTEST / "latency_skewed.txt", "1000"), "miss"),
+        ("latency", check_latency, (SELFTEST / "latency_sram.txt", "1000"), "miss"),
+        ("latency", check_latency, (SELFTEST / "latency_partial.txt", "1000"), "cannot run"),
+        ("latency", check_latency, (GOOD / "latency.txt", "1000"), "pass"),
+        ("latency", check_latency, (GOOD / "latency_lite.txt", "1000"), "pass"),
+        ("latency", check_latency, (GOOD / "latency_lite.txt", "1100"), "miss"),
     ]
     good = True
     for name, check, arguments, expected in cases:
@@ -257,9 +440,18 @@ def main(argv):
     hold = items.add_parser("hold", help="hold cells of a final DEF")
     hold.add_argument("path", metavar="DEF")
     hold.add_argument("--grade", choices=GRADES, required=True, help="speed grade in MHz")
+    setup = items.add_parser("setup", help="functional setup at SS of a final layout")
+    setup.add_argument("path", metavar="REPORT")
+    setup.add_argument("--grade", choices=GRADES, required=True, help="speed grade in MHz")
     items.add_parser("clocks", help="clock spread at the port registers").add_argument("path", metavar="REPORT")
     items.add_parser("overflow", help="global-route overflow after repair").add_argument("path", metavar="REPORT")
     items.add_parser("slew", help="worst slew of the final layout").add_argument("path", metavar="REPORT")
+    latency = items.add_parser("latency", help="trees' latency, spread and SRAM clock offsets at SS")
+    latency.add_argument("path", metavar="REPORT")
+    latency.add_argument("--grade", choices=GRADES, required=True, help="speed grade in MHz")
+    tree = items.add_parser("tree", help="clock-tree cells against where their trees were built")
+    tree.add_argument("built", metavar="BUILT")
+    tree.add_argument("path", metavar="DEF")
     args = parser.parse_args(argv[1:])
     if args.selftest == (args.item is not None):
         parser.print_usage()
@@ -272,6 +464,12 @@ def main(argv):
             return 0 if check_vt(args.path, args.grade) else 1
         if args.item == "hold":
             return 0 if check_hold(args.path, args.grade) else 1
+        if args.item == "setup":
+            return 0 if check_setup(args.path, args.grade) else 1
+        if args.item == "latency":
+            return 0 if check_latency(args.path, args.grade) else 1
+        if args.item == "tree":
+            return 0 if check_tree(args.built, args.path) else 1
         check = {"clocks": check_clocks, "overflow": check_overflow, "slew": check_slew}[args.item]
         return 0 if check(args.path) else 1
     except CannotRun as error:

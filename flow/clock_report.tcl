@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# one corner for each session, SS or FF
+# one corner for each session, SS, TT or FF
 set corner $::env(PDET_CORNER)
-if {$corner ni {SS FF}} {
-    error "PDET_CORNER is $corner, not SS or FF"
+if {$corner ni {SS TT FF}} {
+    error "PDET_CORNER is $corner, not SS, TT or FF"
 }
 foreach file [list $flow_dir/final.def $flow_dir/final.spef $::env(PDET_SDC)] {
     if {![file readable $file]} {
@@ -141,3 +141,81 @@ set report [open $flow_dir/reports/clocks_ports_$corner.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+
+# trees at the registers, each gated subtree and the SRAM clock pins
+# A register's arrival is taken midway between early and late, as above. The
+# SRAM offset is the mean arrival of the registers that launch into the macro,
+# less the arrival at its clock pin.
+set block [ord::get_db_block]
+proc odb_name {pin} {
+    [$::block findInst [get_full_name [get_cells -of_objects $pin]]] getName
+}
+set lines {}
+foreach clock {clk lite_clk link_clk} {
+    set pins [register_clock_pins $clock]
+    set times [lmap pin $pins {clock_arrival $pin $corner}]
+    lappend lines [format "clock %s %s %.1f %.1f %.1f %d" $clock $corner \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $pins]]
+    foreach pin $pins time $times {
+        dict set arrival [odb_name $pin] $time
+        dict set domain [odb_name $pin] $clock
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    set times {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]
+            if {[dict exists $arrival $name]} {
+                lappend times [dict get $arrival $name]
+            } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+            }
+        }
+    }
+    if {![llength $times]} {
+        error "clock gate [$inst getName] reaches no register"
+    }
+    lappend lines [format "gate %s %s %.1f %.1f %.1f %d" [$inst getName] $corner \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs [get_pins -filter "direction == input" [$inst getName]/*]
+    set times {}
+    set net [[$inst findITerm clk] getNet]
+    while {![llength [$net getBTerms]]} {
+        set net [[[[$net getFirstOutput] getInst] getFirstInput] getNet]
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    set clock [lindex [lmap clock [all_clocks] {
+        expr {[get_full_name [get_property $clock sources]] eq $port ? [get_name $clock] : [continue]}
+    }] 0]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![llength [get_cells -quiet -of_objects $start]]} continue
+        set name [odb_name $start]
+        if {[dict exists $arrival $name] && [dict get $domain $name] eq $clock} {
+            lappend times [dict get $arrival $name]
+        }
+    }
+    if {![llength $times]} {
+        error "no register launches into [$inst getName]"
+    }
+    set launch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pin [clock_arrival [get_pins [$inst getName]/clk] $corner]
+    lappend lines [format "sram %s %s %.1f %.1f %.1f %d" [$inst getName] $corner $launch $pin \
+        [expr {$launch - $pin}] [llength $times]]
+}
+
+set report [open $flow_dir/reports/clocks_tree_$corner.txt w]
+puts $report [join $lines \n]
+close $report

@@ -58,13 +58,49 @@ foreach inst [$block getInsts] {
 
 # register trees
 # Clusters of 24 keep the leaf slew at the registers near 60 ps at SS. With no
-# skew spent on purpose, the tree stays balanced and repair keeps it.
+# skew spent on purpose, the tree stays balanced and repair keeps it. A speed
+# grade may bound the clusters' diameter as well.
+set cluster_options {}
+if {$cluster_diameter ne ""} {
+    set cluster_options [list -sink_clustering_max_diameter $cluster_diameter]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$flop_vt \
     -buf_list [lmap size {4 8 12} {set cell BUFx${size}_ASAP7_75t_$flop_vt}] \
-    -sink_clustering_size 24 -max_skew 0
+    -sink_clustering_size 24 {*}$cluster_options -max_skew 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
+
+# clock tree cells
+# Buffers and inverters reached from a clock port, clock gates by their clock
+# pin, and the SRAM clock drivers below.
+proc clock_tree_cells {} {
+    set cells [dict create]
+    set pending {}
+    foreach clock [all_clocks] {
+        set port [get_full_name [get_property $clock sources]]
+        lappend pending [[$::block findBTerm $port] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {!([regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && $pin eq "CLK"))} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    dict values $cells
+}
 
 proc mean_arrival {pins corner} {
     set sum 0.0
@@ -75,6 +111,14 @@ proc mean_arrival {pins corner} {
 }
 proc mean_latency {clock corner} {
     mean_arrival [register_clock_pins $clock] $corner
+}
+proc spread {clock corner} {
+    set times [lmap pin [register_clock_pins $clock] {clock_arrival $pin $corner}]
+    list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
+}
+set as_built [dict create]
+foreach clock {clk lite_clk link_clk} {
+    dict set as_built $clock [spread $clock slow]
 }
 
 # lite_clk on the clk tree's latency
@@ -229,8 +273,54 @@ foreach {inst feed} $sram_feed {
     set offset_now [expr {[mean_arrival [dict get $sram_launch $inst] slow] - [clock_arrival [get_pins [$inst getName]/clk] slow]}]
     puts [format "%-20s offset at SS %6.1f ps, fed from %s" [$inst getName] $offset_now [[lindex $feed 3 0] getName]]
 }
+
+# tree cells inside the regions
+# The builder puts buffers of the capture trees inside the bank-port regions,
+# and can move a clock gate into one, where they are no group members. Legalizing
+# would then push them out by up to 35 um and unbalance the tree, so each tree
+# cell whose centre stands in a region joins that region's group.
+set tree_cells [clock_tree_cells]
+set joined 0
+foreach inst $tree_cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+        foreach boundary [$region getBoundaries] {
+            if {$x < [$boundary xMin] || $x > [$boundary xMax] || $y < [$boundary yMin] || $y > [$boundary yMax]} continue
+            set group [lindex [$region getGroups] 0]
+            if {[$inst getGroup] eq $group} continue
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] removeInst $inst
+            }
+            $group addInst $inst
+            incr joined
+        }
+    }
+}
+puts "[llength $tree_cells] clock tree cells, $joined joined the region they stand in"
+
+# tree as built
+set built [open $reports/tree_built.txt w]
+puts $built "# clock tree cells where the tree was built: name master x y (um, lower left)"
+foreach inst $tree_cells {
+    lassign [$inst getLocation] x y
+    puts $built [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+}
+close $built
 detailed_placement
+
+# the tree stays where it was built
+# Later legalizing moves only cells that are not firm, so repairs place their
+# cells around the tree.
+foreach inst $tree_cells {
+    $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
+set legalized [dict create]
+foreach clock {clk lite_clk link_clk} {
+    dict set legalized $clock [spread $clock slow]
+}
 
 # scan chains regrouped by clock leaf, before hold repair sees them
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -267,6 +357,15 @@ foreach clock {clk lite_clk link_clk} {
         puts $report [format "%-10s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $times] \
             [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+}
+puts $report ""
+puts $report "placement parasitics at SS: as the builder left the trees, and once legalized"
+puts $report [format "%-10s %-10s %9s %9s %9s %9s" clock step "min (ps)" "mean" "max" "skew"]
+foreach clock {clk lite_clk link_clk} {
+    foreach {step figures} [list built [dict get $as_built $clock] legalized [dict get $legalized $clock]] {
+        lassign $figures low mean high
+        puts $report [format "%-10s %-10s %9.1f %9.1f %9.1f %9.1f" $clock $step $low $mean $high [expr {$high - $low}]]
     }
 }
 puts $report ""

@@ -64,7 +64,7 @@ proc write_slew_report {file} {
     unset_case_analysis [get_ports scan_en]
     with_output_to_variable text {report_check_types -max_slew -digits 1 -verbose}
     set_case_analysis $::scan_value [get_ports scan_en]
-    if {![regexp {Pin (\S+) \S+ \(corner (\S+)\)} $text -> pin corner] ||
+    if {![regexp {Pin (\S+)} $text -> pin] ||
             ![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
         error "no worst slew in report_check_types"
     }

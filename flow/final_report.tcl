@@ -4,7 +4,28 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # timing and slew of the final layout on OpenROAD's extraction of final.def
 # The layout stops here if functional setup at SS is under 30 ps, or hold
 # under 10 ps in either mode, the release's margins at sign-off.
-read_corner_libraries
+
+# one corner for each session, SS or FF
+# The port budgets count from the register nearest the mean clock arrival.
+# Read one corner at a time, as sign-off reads them, each corner picks its own
+# register; with both loaded one register served both, and the AXI4-Lite
+# inputs read up to 2.4 ps apart from sign-off.
+set corner $::env(PDET_CORNER)
+if {$corner ni {SS FF}} {
+    error "PDET_CORNER is $corner, not SS or FF"
+}
+set scene [dict get {SS slow FF fast} $corner]
+define_corners $scene
+foreach tag $vt_tags {
+    set vt [string map {L LVT R RVT SL SLVT} $tag]
+    read_liberty -corner $scene [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty -corner $scene [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+}
+foreach sram $srams {
+    read_liberty -corner $scene $nldm/$sram.lib
+}
 read_db $flow_dir/final.odb
 set_layers
 set block [ord::get_db_block]
@@ -24,15 +45,15 @@ proc worst_slack {delay corner} {
 read_sdc $::env(PDET_SDC)
 set scan_value 0
 set_propagated_clock [all_clocks]
-timing_summary $reports/timing_final.txt {clk lite_clk link_clk} {slow fast}
-write_slew_report $reports/slew.txt
-if {[worst_slack max slow] < 30} {
-    lappend short "functional setup [format %.1f [worst_slack max slow]] ps at SS"
-}
-foreach corner {slow fast} {
-    if {[worst_slack min $corner] < 10} {
-        lappend short "functional hold [format %.1f [worst_slack min $corner]] ps at $corner"
+timing_summary $reports/timing_final_$corner.txt {clk lite_clk link_clk} $scene
+if {$corner eq "SS"} {
+    write_slew_report $reports/slew.txt
+    if {[worst_slack max $scene] < 30} {
+        lappend short "functional setup [format %.1f [worst_slack max $scene]] ps at SS"
     }
+}
+if {[worst_slack min $scene] < 10} {
+    lappend short "functional hold [format %.1f [worst_slack min $scene]] ps at $corner"
 }
 
 set_mode shift
@@ -41,11 +62,9 @@ set scan_value 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef $flow_dir/final.spef
-timing_summary $reports/timing_final_shift.txt {clk lite_clk link_clk} {slow fast}
-foreach corner {slow fast} {
-    if {[worst_slack min $corner] < 10} {
-        lappend short "shift hold [format %.1f [worst_slack min $corner]] ps at $corner"
-    }
+timing_summary $reports/timing_final_shift_$corner.txt {clk lite_clk link_clk} $scene
+if {[worst_slack min $scene] < 10} {
+    lappend short "shift hold [format %.1f [worst_slack min $scene]] ps at $corner"
 }
 if {[llength $short]} {
     error "final layout short of the release's margins: [join $short {, }]"

@@ -16,6 +16,33 @@ read_def $flow_dir/$stage.def
 # PDET_PICTURE_AREA (x1 y1 x2 y2 in um) draws that part alone, to ${stage}_area.png
 set area [expr {[info exists ::env(PDET_PICTURE_AREA)] ? $::env(PDET_PICTURE_AREA) : ""}]
 set picture $flow_dir/$stage[expr {$area eq "" ? "" : "_area"}].png
+
+# PDET_PICTURE_CLOCK names a clock port, whose tree is drawn alone over the
+# macros, to ${stage}_clock.png: its nets, buffers and clock gates
+set clock_view [info exists ::env(PDET_PICTURE_CLOCK)]
+set tree_nets {}
+set tree_cells {}
+if {$clock_view} {
+    set picture $flow_dir/${stage}_clock.png
+    set pending [list [[[ord::get_db_block] findBTerm $::env(PDET_PICTURE_CLOCK)] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend tree_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || !([regexp {^(BUF|INV)} $master] ||
+                    ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"))} continue
+            lappend tree_cells [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
 set area_option [expr {$area eq "" ? "" : [list -area $area]}]
 set width [expr {[info exists ::env(PDET_PICTURE_WIDTH)] ? $::env(PDET_PICTURE_WIDTH) : 800}]
 gui::show {
@@ -31,6 +58,16 @@ gui::show {
         set cells [expr {[info exists ::env(PDET_PICTURE_CELLS)] ? $::env(PDET_PICTURE_CELLS) : "eco_*"}]
         foreach name $cells {
             select -type Inst -name $name -highlight 0
+        }
+    }
+    if {$clock_view} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        foreach name $tree_nets {
+            select -type Net -name $name -highlight 0
+        }
+        foreach name $tree_cells {
+            select -type Inst -name $name -highlight 1
         }
     }
     save_image {*}$area_option -width $width $picture

@@ -24,21 +24,21 @@ set reports $flow_dir/reports
 # this split fewer than ten.
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.05
-proc overflow {report} {
-    if {![file exists $report]} {
-        return 0
+
+# overflow as the router counts it
+# The congestion report is written only where some gcell edge is over, so the
+# count comes from the router's own total, printed at the end of every full
+# route. A route that prints no total stops the stage.
+proc routed_overflow {args} {
+    tee -variable printed [list global_route {*}$args]
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $printed]
+    if {![llength $totals]} {
+        error "global route printed no congestion total"
     }
-    set handle [open $report]
-    set tracks 0
-    foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $handle]] {
-        incr tracks $count
-    }
-    close $handle
-    return $tracks
+    return [lindex $totals end]
 }
 file delete $reports/congestion_route.rpt $reports/congestion_repair.rpt
-global_route -congestion_report_file $reports/congestion_route.rpt -verbose
-set route_tracks [overflow $reports/congestion_route.rpt]
+set route_tracks [routed_overflow -congestion_report_file $reports/congestion_route.rpt -verbose]
 puts "global route overflow: $route_tracks tracks"
 
 # timing on the global routes
@@ -62,7 +62,7 @@ detailed_placement
 # the router keeps writing its last report file, so the incremental
 # route's overflow lands in congestion_route.rpt, after its count above
 global_route -end_incremental
-global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
+set tracks [routed_overflow -congestion_report_file $reports/congestion_repair.rpt -verbose]
 estimate_parasitics -global_routing
 timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow fast}
 
@@ -73,7 +73,6 @@ timing_summary $reports/timing_groute_repaired.txt {clk lite_clk link_clk} {slow
 # are let through; the router has the reserve for them. A late path more than
 # 5 % of the period short, or a hold miss beyond the uncertainty, is not worth
 # detailed routing either.
-set tracks [overflow $reports/congestion_repair.rpt]
 puts "global route overflow after repair: $tracks tracks"
 set handle [open $reports/overflow.txt w]
 puts $handle "overflow_route $route_tracks"

@@ -107,9 +107,10 @@ set flop_vt L
 set grade [expr {[info exists ::env(PDET_GRADE)] ? $::env(PDET_GRADE) : 1000}]
 set setup_margin_cts 10
 set setup_margin_route 5
-set vt_recovery_margin 36
+set vt_recovery_margin 38
 set hold_setup_margin ""
 set slew_margin_route ""
+set cluster_diameter ""
 if {$grade != 1000} {
     source [file join [file dirname [info script]] grade_$grade.tcl]
 }

@@ -15,11 +15,12 @@ $(ECO_FLOW_DIR)/edits.txt: $(call sum,flow/eco_patch.py $(ECO_NETLIST)) $(ECO_BA
 	  2>&1 | tee $(ECO_FLOW_DIR)/eco_patch.log
 
 $(ECO_FLOW_DIR)/final.odb: private FLOW_DIR = $(ECO_FLOW_DIR)
-$(ECO_FLOW_DIR)/final.odb: $(call sum,flow/eco_edge.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_common.tcl $(ECO_FLOW_DIR)/edits.txt) $(ECO_BASE_FLOW)/reports/eco.txt $(FLOW_COMMON)
+$(ECO_FLOW_DIR)/final.odb: $(call sum,flow/eco_edge.tcl flow/extract.tcl flow/eco_check.tcl flow/eco_common.tcl flow/final_report.tcl $(ECO_FLOW_DIR)/edits.txt) $(ECO_BASE_FLOW)/reports/eco.txt $(FLOW_COMMON)
 	export PDET_BASE_FLOW=$(ECO_BASE_FLOW) PDET_EDITS=$(ECO_FLOW_DIR)/edits.txt && $(call PNR,flow/eco_edge.tcl)
 	$(call EXTRACT,$(ECO_FLOW_DIR)/final.def,$(ECO_FLOW_DIR)/final.spef)
 	$(call PNR,flow/eco_check.tcl)
 	$(call EXTRACT,$(ECO_FLOW_DIR)/final.def,$(ECO_FLOW_DIR)/final.spef)
+	$(FINAL_REPORT)
 
 $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef $(ECO_FLOW_DIR)/reports/eco_edge.txt: $(ECO_FLOW_DIR)/final.odb
 
@@ -48,6 +49,6 @@ eco-equiv: $(ECO_FLOW_DIR)/final.v $(ECO_NETLIST) $(ECO_DESIGN)
 # clock skew and insertion at the port registers of the ECO revision, a session a corner
 $(ECO_FLOW_DIR)/reports/clocks_ports.txt: private FLOW_DIR = $(ECO_FLOW_DIR)
 $(ECO_FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(ECO_FLOW_DIR)/final.odb $(FLOW_COMMON)
-	export PDET_CORNER=SS && $(call PNR,flow/clock_report.tcl)
-	export PDET_CORNER=FF && $(call PNR,flow/clock_report.tcl)
+	$(call CLOCK_REPORT,SS)
+	$(call CLOCK_REPORT,FF)
 	cat $(ECO_FLOW_DIR)/reports/clocks_ports_SS.txt $(ECO_FLOW_DIR)/reports/clocks_ports_FF.txt > $@

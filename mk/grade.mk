@@ -31,7 +31,17 @@ grade-signoff: grade-handoff $(GRADE_BUILD)/design.json
 	signoff run signoff/pdet_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pdet_1100
 
 grade-own-checks:
-	$(GRADE_MAKE) own-checks
+	$(GRADE_MAKE) own-checks port-delays
+
+# the 1.0 GHz block's port delays on a layout, at SS
+# The grade's limits give each interface its share of the shorter cycle; the
+# SoC may still drive the grade with the delays that the requirements give the
+# 1.0 GHz block, so every grade layout is timed with those too.
+$(FLOW_DIR)/reports/port_delays.txt: $(call sum,flow/port_delay_check.tcl) $(FLOW_DIR)/reports/eco.txt $(FLOW_COMMON)
+	$(call PNR,flow/port_delay_check.tcl)
+
+port-delays: $(FLOW_DIR)/reports/port_delays.txt
+.PHONY: port-delays
 
 # make handoff and make signoff take the grade in too
 ifeq ($(GRADE),1000)

@@ -37,9 +37,10 @@ $(METAL_FLOW_DIR)/final.def: $(call sum,flow/metal_splice.py) $(METAL_FLOW_DIR)/
 	  $(METAL_FLOW_DIR)/metal_routed.def $(METAL_FLOW_DIR)/metal_nets.txt $@
 
 $(METAL_FLOW_DIR)/final.odb: private FLOW_DIR = $(METAL_FLOW_DIR)
-$(METAL_FLOW_DIR)/final.odb: $(call sum,flow/metal_final.tcl flow/metal_common.tcl flow/extract.tcl) $(METAL_FLOW_DIR)/final.def $(FLOW_COMMON)
+$(METAL_FLOW_DIR)/final.odb: $(call sum,flow/metal_final.tcl flow/metal_common.tcl flow/extract.tcl flow/final_report.tcl) $(METAL_FLOW_DIR)/final.def $(FLOW_COMMON)
 	export PDET_BASE_FLOW=$(METAL_BASE_FLOW) PDET_EDITS=$(METAL_EDITS) && $(call PNR,flow/metal_final.tcl)
 	$(call EXTRACT,$(METAL_FLOW_DIR)/final.def,$(METAL_FLOW_DIR)/final.spef)
+	$(FINAL_REPORT)
 
 $(METAL_FLOW_DIR)/final.v $(METAL_FLOW_DIR)/final.spef $(METAL_FLOW_DIR)/reports/metal.txt: $(METAL_FLOW_DIR)/final.odb
 
@@ -64,8 +65,8 @@ metal-equiv: $(METAL_FLOW_DIR)/final.v $(ECO_NETLIST) $(ECO_DESIGN)
 # clock skew and insertion at the port registers, a session a corner
 $(METAL_FLOW_DIR)/reports/clocks_ports.txt: private FLOW_DIR = $(METAL_FLOW_DIR)
 $(METAL_FLOW_DIR)/reports/clocks_ports.txt: $(call sum,flow/clock_report.tcl) $(METAL_FLOW_DIR)/final.odb $(FLOW_COMMON)
-	export PDET_CORNER=SS && $(call PNR,flow/clock_report.tcl)
-	export PDET_CORNER=FF && $(call PNR,flow/clock_report.tcl)
+	$(call CLOCK_REPORT,SS)
+	$(call CLOCK_REPORT,FF)
 	cat $(METAL_FLOW_DIR)/reports/clocks_ports_SS.txt $(METAL_FLOW_DIR)/reports/clocks_ports_FF.txt > $@
 
 # floorplan and scan with the spares that the change took, threshold share,
@@ -75,6 +76,9 @@ own-checks-metal: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/clocks_p
 	  --spare-list $(METAL_BASE_FLOW)/reports/spares.rpt
 	$(PYTHON) flow/check_targets.py vt $(METAL_FLOW_DIR)/final.def --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py hold $(METAL_FLOW_DIR)/final.def --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py setup $(METAL_FLOW_DIR)/reports/timing_final.txt --grade $(GRADE)
+	$(PYTHON) flow/check_targets.py tree $(METAL_BASE_FLOW)/reports/tree_built.txt $(METAL_FLOW_DIR)/final.def
+	$(PYTHON) flow/check_targets.py latency $(METAL_FLOW_DIR)/reports/clocks_tree_SS.txt --grade $(GRADE)
 	$(PYTHON) flow/check_targets.py clocks $(METAL_FLOW_DIR)/reports/clocks_ports.txt
 	$(PYTHON) tests/scan/scan_sim.py --work $(METAL_DIR)/scan --report $(FLOW_DIR)/reports/scan_chains.rpt $(METAL_FLOW_DIR)/final.v
 	$(MAKE) xprop XPROP_NETLIST=$(METAL_FLOW_DIR)/final.v XPROP_DIR=$(METAL_DIR)/xprop XPROP_DESIGN=$(ECO_DESIGN)

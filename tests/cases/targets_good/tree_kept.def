@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DESIGN kept ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - clkbuf_0_clk BUFx12_ASAP7_75t_L + SOURCE TIMING + FIXED ( 88344 191970 ) FS ;
+    - clkbuf_leaf_1_clk BUFx12_ASAP7_75t_L + SOURCE TIMING + FIXED ( 71874 156600 ) N ;
+    - g_bank\[2\].u_wport.u_capture_gate.u_icg ICGx2_ASAP7_75t_L + PLACED ( 60264 153360 ) N ;
+END COMPONENTS
+END DESIGN

@@ -11,7 +11,10 @@ metal-only revision, and R23 to R26 from a second, independent reading of
 that plan before the design work. R27 to R36 come from a reading of the
 recovery plan of release 1.3 (*Layout flow*, section "Recovery plan of
 release 1.3") against its trace, by a reader with no part in either, before
-the layouts of that release were built. Each was fixed in the plan or the design,
+the layouts of that release were built. R37 to R45 come from a reading of
+the clock plan of release 1.4 (*Layout flow*, section "Clock plan of release
+1.4") against its trace (r21) and its first trial layouts, by a reader with no
+part in either, before the layouts of that release were built. Each was fixed in the plan or the design,
 and the specification carries the fix, unless the row gives the reason for
 none.
 Bench runs are named by their ``test`` setting.
@@ -386,6 +389,94 @@ Bench runs are named by their ``test`` setting.
      - Every stage logs the cells it adds, and the run record gives them by
        stage for the clean build.
      - ``make hold-report`` (r20)
+   * - R37
+     - The ECO stage resized the SRAM clock feeds as well as the pin
+       buffers and routed again every net on a resized cell. A feed's input
+       is a net of the register tree: on a trial base layout
+       ``clknet_2_1__f_clk``, with 5,233 of the 8,103 ``clk`` registers
+       below it, was routed again after the sizes had been chosen, the shift
+       mode then missed hold at 195 ends, the last check added 191 delay
+       cells, and the layout ended with 1,470 hold cells against 1,431. The
+       logged leads also moved by up to 7.3 ps on the new wires.
+     - serious
+     - The proposed fix was tried and not kept. Sizing the pin buffer
+       alone, over fill or over logic cells that make room, left the
+       grade's ``u_weight1`` at 69.3 ps, and sizing the pair on the global
+       routes instead moved a far leaf of the grade's side-sum tree by 10 ps
+       (spread 43.2 ps). The ECO stage therefore keeps sizing the pair, and
+       the net routed again is judged where it matters: the own checks hold
+       the spread, the leads and the hold cells of every revision to their
+       targets on the final wires. The layout that failed had the 60 um
+       cluster bound on the base, which R42 removed.
+     - ``check_targets.py latency`` and ``hold`` on every revision (r22,
+       r23)
+   * - R38
+     - Nothing held functional setup at SS to release 1.3's +36.8 ps (base)
+       and +37.9 ps (grade). The last report stops a layout only under
+       30 ps, the threshold recovery kept 36 ps, and trial layouts ended at
+       +35.9 and +37.6 ps.
+     - serious
+     - The recovery keeps 38 ps on the base and 39 ps on the grade, and the
+       own checks hold every revision's functional setup at SS to its
+       target. The last report's stop stays at 30 ps, as the layout's gate,
+       so that a miss of the target is still built, signed off and listed.
+     - ``check_targets.py setup`` on every revision; sign-off's slack
+   * - R39
+     - The own checks held the ECO revision to 1,441 hold cells, release
+       1.3's ECO figure, 10 above the target of 1,431, without saying so.
+     - moderate
+     - Every revision of the 1.0 GHz grade is held to 1,431.
+     - ``check_targets.py hold``, with a bad case of 1,432 cells
+   * - R40
+     - Only the base and the grade read each corner in a session of its own
+       at the end. The ECO revision ended with its last check, which loads
+       both corners, and the metal revision had no hold stop, so a hop of
+       the reference after a late edit would reach sign-off unread.
+     - moderate
+     - ``final_report.tcl`` runs a corner at a time on all four layouts.
+       The repairs of ``eco_setup.tcl`` and ``eco_check.tcl`` still decide
+       with both corners loaded, and their 13 ps margin covers the 5.5 ps
+       hop seen in release 1.3. Only ``lite_clk`` changes its register
+       between the two readings; ``clk`` and ``link_clk`` change it by name,
+       with up to 0.31 ps of other arrival.
+     - the last report of every revision; sign-off's hold at FF
+   * - R41
+     - Counts of the plan differed from the trace: 215 and 207 tree cells
+       in regions are not group members (the eight capture gates are), all
+       51 gates without a group are moved, and the pins move by up to
+       13.3 ps against their registers after the tree stage, not 11 ps. The
+       grade's trial figures were in no record.
+     - minor
+     - The plan gives the trace's counts, and r22 records the trials.
+     - r21, r22
+   * - R42
+     - The 60 um cluster bound rested on a grade trial, and on the base it
+       raised the spread after legalization from 18.9 to 25.3 ps and the
+       mean latency from 321.6 to 335.1 ps.
+     - moderate
+     - The bound is a setting of the grade alone.
+     - ``clocks_cts.rpt``; ``check_targets.py latency`` (r22)
+   * - R43
+     - The trace did not find why the builder moves clock gates that belong
+       to no group, and its place differs between runs, so joining the
+       region freezes a place that is not chosen on purpose.
+     - minor
+     - The plan states the cause as open. The gates stay where the builder
+       put them, since the tree is balanced to that place.
+     - r21
+   * - R44
+     - The per-corner sessions wrote one log, so each overwrote the last.
+     - minor
+     - Each corner's log of the last report and the clock report is kept
+       under its own name.
+     - the build's logs
+   * - R45
+     - Clock-tree power, workload power and cell area had no figure against
+       release 1.3, while the ECO stage widens some pin buffers.
+     - minor
+     - The release record compares sign-off's figures of every revision with
+       release 1.3's.
+     - the release's sign-off runs (r23)
 
 The point not taken was that setting the offset count after the first
 synthesis adds logic to reach a size, because the requirements name the

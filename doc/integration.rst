@@ -217,11 +217,26 @@ Input ports are among the paths of the first row, so they keep at least
 13.0 ps beyond the block's 8 ps hold uncertainty, for the top's own clock
 skew to the inputs. Until release 1.2 the flow repaired on its own
 extraction, which read the ``link_clk`` trunk early and left the link inputs
-up to 5 ps short of its margin at sign-off (r19). The port budgets refer to
-one register near each tree's mean latency, and a small change of the
-layout can move that register: on the ECO revision it moved the AXI4-Lite
-inputs by 5.5 ps before the last check mended them (r20). At TT the worst
+up to 5 ps short of its margin at sign-off (r19). At TT the worst
 hold is 20.7 ps and at SS 30.3 ps.
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, which the constraints name as the register nearest that mean
+(``-reference_pin``). Sign-off times one corner in each session, so that
+register is chosen again at every corner and need not be the same at SS and
+FF. A session that loads both corners takes one register for both, so the
+flow's last report reads each corner alone, as sign-off does (r21). The
+``lite_clk`` tree has no register near its mean: on the release 1.3 layouts
+the nearest lie 1.0 ps from it at SS and 2.5 ps at FF, on two leaves on
+either side. A small change near the configuration block's clock tree can
+therefore move the reference from one leaf to the other, and every AXI4-Lite
+budget with it, by up to 6 ps at FF, while the mean itself moves by less
+than 0.5 ps. On the ECO revision of release 1.3 the wire of a slew buffer
+beside a ``lite_clk`` trunk made one leaf 2.1 ps later, and the AXI4-Lite
+inputs lost 5.5 ps of hold at FF until the last check mended them (r20,
+r21). The inputs keep the 13 ps hold margin for this reason. On ``clk`` and
+``link_clk`` registers lie within 0.01 ps of the mean, so their reference
+changes by name only.
 
 Pins and layers
 ---------------

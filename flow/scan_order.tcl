@@ -9,13 +9,19 @@
 # membership, lengths, lockup latches and chain ends stay as stitched.
 
 # the scan element that a net feeds, looking through buffers and inverters: a scan flop's SI,
-# a lockup latch's D or a chain's output buffer
+# a lockup latch's D or a chain's output buffer; or the scan output port itself, where
+# placement repair has taken the output buffer's place with one of its own
 proc scan_successor {net} {
     set pending [list $net]
     set found {}
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -97,15 +103,22 @@ proc order_chains_by_leaf {chain_count report_file} {
         set members {}
         while {1} {
             set inst [scan_successor $net]
+            if {[$inst getTypeName] eq "dbBTerm"} {
+                set end [$inst getName]
+                break
+            }
             lappend members $inst
-            if {[string match scan_out_buffer_* [$inst getName]]} break
+            if {[string match scan_out_buffer_* [$inst getName]]} {
+                set end [$inst getName]
+                break
+            }
             if {[llength $members] > 100000} {
                 error "scan chain $chain does not reach its output buffer"
             }
             set net [scan_output_net $inst]
         }
-        if {[$inst getName] ne "scan_out_buffer_$chain"} {
-            error "scan chain $chain ends on [$inst getName]"
+        if {$end ni [list scan_out_buffer_$chain "scan_out\[$chain\]"]} {
+            error "scan chain $chain ends on $end"
         }
 
         # runs of flops between lockup latches and the chain's ends
@@ -118,6 +131,9 @@ proc order_chains_by_leaf {chain_count report_file} {
                 lappend runs $run
                 set run {}
             }
+        }
+        if {[llength $run]} {
+            lappend runs $run
         }
 
         set flops 0

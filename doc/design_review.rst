@@ -347,9 +347,12 @@ Bench runs are named by their ``test`` setting.
        inputs that the trace gives in the flow's favour, and the cause on
        the AXI4-Lite inputs is not settled.
      - minor
-     - The row gives the figures of ``cfg_wdata[22]`` and states the cause
-       as open. The margin is 13 ps.
-     - sign-off's hold at FF in both modes (r20)
+     - The row gives the figures of ``cfg_wdata[22]``. The cause was
+       settled in release 1.4 (r21): sign-off picks the register at each
+       corner in a session of its own, the flow's last report picked one for
+       both corners, and no ``lite_clk`` register lies near the mean. The last
+       report now reads one corner a session. The margin is 13 ps.
+     - sign-off's hold at FF in both modes (r20, r23)
    * - R32
      - Leftover misses on the router's extraction (``shift after: hold 7``)
        did not stop a layout, and the slew gate compared the flow's figure

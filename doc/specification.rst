@@ -806,6 +806,14 @@ the macros is met by skew rather than by delay cells on their 3,100 address,
 strobe and data pins. The offset shrinks with the cell delays to about 40 ps
 at FF, so some pins still take hold buffers there.
 
+Every cell of the three trees (buffers, clock gates, the ``lite_clk`` root
+delay cells and the SRAM clock pairs) stays within 3 um of where the tree
+was built, on every revision, so that later repairs and the ECO and metal
+revisions place around the trees and never move them. The ``clk`` spread
+over its registers at SS is at most 40 ps and its mean latency at most
+340 ps, and each macro clock pin leads its launching registers by 80 ps
+within 10 ps at SS.
+
 The write data of the weight banks and the score line (2,304 pins) comes from
 the staging register on ``lite_clk``. A staging slot is loaded only when an
 AXI4-Lite write is accepted, a commit reaches its macro at least one ``clk``

@@ -214,6 +214,25 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 4 (base) and 4 (grade) after repair, routed with no violation
      - 0 router; deck DRC pass
      - 6,326.5 (base, metal), 6,328.4 (ECO), 6,355.4 (grade), final with taps
+   * - `r21 <r21_tree_trace.rst>`_
+     - c5c8450 (1.3 layouts)
+     - trace of the 1.3 clock trees, no layout built
+     - +36.8 (base), +37.9 (grade), sign-off of r20
+     - 0
+     - +13.0 ps func FF (r20)
+     - 4 and 4 (r20)
+     - not run
+     - not built
+   * - `r22 <r22_tree_trials.rst>`_
+     - trials on the 1.4 flow up to da8cfb1, working build
+     - base and grade to the final layout; ECO and metal on the kept trial
+     - +38.1 (first base trial, partial sign-off run); +39.8 (base) and
+       +41.7 (grade) in the flow on the kept trial
+     - 0
+     - +11.8 ps func FF (first base trial, sign-off)
+     - 5 (base) and 3 (grade) after repair on the kept trial
+     - 0 router
+     - not read
 
 ``pdet_place.png`` is the placed layout of the base revision in r20
 (``make picture``), ``pdet_route.png`` the routed layout of the base revision

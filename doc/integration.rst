@@ -6,8 +6,8 @@ layout of 288.252 x 194.400 um with fourteen SRAM macros, signed off at SS
 (0.63 V, 100 C), TT and FF in a functional and a scan-shift mode. The SoC
 carries two instances, one for each forward camera. What the ports do is
 given in *pdet interface*. This document gives what integration must know and
-keep. Figures are those of the base revision in run r20, the clean build of
-release 1.3, unless another run is named, and those of the ECO and metal
+keep. Figures are those of the base revision in run r23, the clean build of
+release 1.4, unless another run is named, and those of the ECO and metal
 revisions and of the 1.1 GHz speed grade are given at the end.
 
 Hand-off
@@ -82,23 +82,23 @@ Clocks
    * - port
      - functional mode
      - shift mode
-     - mean insertion delay at SS / FF
+     - mean insertion delay at SS / TT / FF
      - spread of the port registers at SS
    * - ``clk``
      - 1.0 GHz
      - 200 MHz
-     - 321.5 / 189.1 ps
-     - 12.0 ps
+     - 317.9 / 234.6 / 187.2 ps
+     - 8.7 ps
    * - ``lite_clk``
      - 500 MHz, rising with every second ``clk`` rising edge
      - 200 MHz
-     - 310.7 / 184.0 ps
-     - 25.4 ps
+     - 300.8 / 222.5 / 176.9 ps
+     - 15.3 ps
    * - ``link_clk``
      - 800 MHz, asynchronous to the other two
      - 200 MHz
-     - 266.3 / 162.5 ps
-     - 4.4 ps
+     - 261.2 / 200.0 / 164.4 ps
+     - 4.2 ps
 
 Paths between ``clk`` and ``lite_clk`` are timed as synchronous. The SoC must
 deliver the two at the ports within 30 ps of each other, in either direction,
@@ -107,10 +107,11 @@ the uncertainty of every path between the two clocks, as *pdet interface*,
 section Clocks, states. In shift mode the tester drives the three clock ports
 from one 200 MHz source.
 
-The insertion delays are the mean clock arrival at the registers behind the
-ports, and the spread is the largest distance of one of them from that mean,
-both as sign-off's clock check measures them. A top-level tree that
-balances its registers against the block's must count them.
+The insertion delays are the mean clock arrival at every register of each
+clock, and the spread is the largest distance of a register behind the ports
+from that mean, both as sign-off's clock check measures them on the base
+revision's final layout of run r23. A top-level tree that balances its
+registers against the block's must count them.
 
 Resets
 ------
@@ -206,37 +207,34 @@ sets the hold margin, sign-off gives:
      - worst hold slack at FF
      - where
    * - every path of the functional mode
-     - 13.0 ps
-     - a scan hop inside ``u_lane_sum``; the AXI4-Lite input
-       ``cfg_wdata[14]`` has 13.1 ps
+     - 11.8 ps
+     - the AXI4-Lite input ``cfg_arvalid`` into ``u_config.rresp[1]``
    * - every path of the shift mode
      - 13.0 ps
-     - the same scan hop
+     - a scan hop inside bank 4's weight port
 
 Input ports are among the paths of the first row, so they keep at least
-13.0 ps beyond the block's 8 ps hold uncertainty, for the top's own clock
-skew to the inputs. Until release 1.2 the flow repaired on its own
-extraction, which read the ``link_clk`` trunk early and left the link inputs
-up to 5 ps short of its margin at sign-off (r19). At TT the worst
-hold is 20.7 ps and at SS 30.3 ps.
+11.8 ps beyond the block's 8 ps hold uncertainty, for the top's own clock
+skew to the inputs. At TT the worst hold is 18.2 ps and at SS 26.7 ps.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, which the constraints name as the register nearest that mean
 (``-reference_pin``). Sign-off times one corner in each session, so that
 register is chosen again at every corner and need not be the same at SS and
-FF. A session that loads both corners takes one register for both, so the
-flow's last report reads each corner alone, as sign-off does (r21). The
-``lite_clk`` tree has no register near its mean: on the release 1.3 layouts
-the nearest lie 1.0 ps from it at SS and 2.5 ps at FF, on two leaves on
-either side. A small change near the configuration block's clock tree can
-therefore move the reference from one leaf to the other, and every AXI4-Lite
-budget with it, by up to 6 ps at FF, while the mean itself moves by less
-than 0.5 ps. On the ECO revision of release 1.3 the wire of a slew buffer
-beside a ``lite_clk`` trunk made one leaf 2.1 ps later, and the AXI4-Lite
-inputs lost 5.5 ps of hold at FF until the last check mended them (r20,
-r21). The inputs keep the 13 ps hold margin for this reason. On ``clk`` and
-``link_clk`` registers lie within 0.01 ps of the mean, so their reference
-changes by name only.
+FF. On the base revision of r23 it takes ``u_config.request_word[2]`` at SS
+and ``u_config.g_slot[2].slot_data[9]`` at FF for ``lite_clk``. A session
+that loads both corners takes one register for both, so the flow's last
+report reads each corner alone, as sign-off does, and then gives sign-off's
+worst hold (r21, r23). The ``lite_clk`` tree has no register near its mean:
+on the release 1.3 layouts the nearest lay 1.0 ps from it at SS and 2.5 ps at
+FF, on two leaves on either side. A small change near the configuration
+block's clock tree can therefore move the reference from one leaf to the
+other, and every AXI4-Lite budget with it, by up to 6 ps at FF, while the
+mean itself moves by less than 0.5 ps (r20, r21). The flow repairs hold with
+a 13 ps margin for this reason. Its repair steps still load both corners,
+and on r23 the AXI4-Lite inputs read 11.8 ps at FF after a repair aimed at
+13 ps. On ``clk`` and ``link_clk`` registers lie within 0.01 ps of the mean,
+so their reference changes by name only.
 
 Pins and layers
 ---------------
@@ -283,8 +281,8 @@ between them, so each net has a strap every 21.6 um. The first VSS strap lies
 6.76 um from the west edge of the die and the first VDD strap 9.96 um from it.
 The top grid must reach every strap.
 
-On the workload the block takes 89.38 mW at SS, 73.2 mW of it the SRAMs'
-stated power, and 2.18 mW of it leakage. Sign-off's static drop, fed at the M9 straps, is:
+On the workload the block takes 89.49 mW at SS, 73.2 mW of it the SRAMs'
+stated power, 2.95 mW the clock tree and 2.19 mW leakage. Sign-off's static drop, fed at the M9 straps, is:
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +335,7 @@ matches nothing, on an ideal clock, on a port with neither a delay nor a
 bound, on an unconstrained endpoint of the functional mode and on a failing
 path. ``make handoff`` first runs it on a copy that names a missing register,
 which must fail. Fill and tap cells have no Liberty view and link as empty
-boxes. On the r20 layout the worst slack of each mode and corner reads:
+boxes. On the r23 layout the worst slack of each mode and corner reads:
 
 .. list-table::
    :header-rows: 1
@@ -346,26 +344,27 @@ boxes. On the r20 layout the worst slack of each mode and corner reads:
      - sign-off (ps)
      - hand-off files (ps)
    * - setup, functional, SS / TT / FF
-     - 36.8 / 182.7 / 255.4
-     - 31.9 / 181.4 / 256.3
+     - 39.8 / 183.8 / 254.7
+     - 32.0 / 187.8 / 259.3
    * - hold, functional, SS / TT / FF
-     - 30.3 / 20.7 / 13.0
-     - 30.4 / 20.1 / 12.5
+     - 26.7 / 18.2 / 11.8
+     - 27.0 / 17.8 / 11.5
    * - setup, shift, SS
-     - 2,113.5
-     - 2,114.6
+     - 2,165.4
+     - 2,166.3
    * - hold, shift, FF
      - 13.0
-     - 12.5
+     - 11.5
 
-The hand-off files read hold at FF 0.5 ps below sign-off, and a top should
-budget with the lower of the two.
+The hand-off files read hold at FF 0.3 ps below sign-off in the functional
+mode and 1.5 ps below in shift mode, and a top should budget with the lower
+of the two.
 
 The differences come from the parasitics. ``pdet.spef`` is the layout tool's
 extraction, written with the views, while sign-off and the flow's last
 stages use OpenROAD's. The layout tool's gave 4.6 % more net capacitance on
 the r08 layout, so the worst setup at SS reads lower here (7.7 ps on r08,
-4.9 ps on r20). On the r08 layout, where the comparison was made in full, the hand-off
+7.8 ps on r23). On the r08 layout, where the comparison was made in full, the hand-off
 constraints on sign-off's extraction gave sign-off's figures within 1.2 ps on
 every path inside the block. On the ports the single reference register moved
 the figures by up to 4 ps, and the worst link-input hold at FF read 6.1 ps
@@ -381,12 +380,12 @@ ECO and metal revisions
 
 The ECO revision keeps ports, pins, pin order, outline and clock tree, and
 its macros and grid are those of the base revision, as sign-off's frozen
-check confirms. It differs in 16 cells of the pair-enable logic, one of them
-a slew buffer, and in 10 delay cells at the AXI4-Lite inputs, which add no
-clock sink and no scan flop. The metal revision keeps all that and every cell
-in its place, fill included, and differs only in the wiring of 39 nets on M1
-to M7, which connect 17 spare cells. The views of either replace the base
-revision's without a change at the top. Their figures (run r20):
+check confirms. It differs in 15 cells added and 14 removed in the
+pair-enable logic, and in 2 delay cells on scan paths, which add no clock
+sink and no scan flop. The metal revision keeps all that and every cell in
+its place, fill included, and differs only in the wiring of 40 nets on M1 to
+M7, which connect 17 spare cells. The views of either replace the base
+revision's without a change at the top. Their figures (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -396,25 +395,25 @@ revision's without a change at the top. Their figures (run r20):
      - ECO revision
      - metal revision
    * - setup, functional, SS / TT / FF
-     - 36.8 / 182.7 / 255.4 ps
-     - 36.7 / 182.1 / 255.1 ps
-     - 36.8 / 182.0 / 255.7 ps
-   * - worst hold at FF, either mode
-     - 13.0 ps
-     - 13.0 ps
-     - 13.0 ps
+     - 39.8 / 183.8 / 254.7 ps
+     - 39.8 / 181.7 / 255.3 ps
+     - 39.8 / 181.7 / 254.6 ps
+   * - worst hold at FF, functional / shift mode
+     - 11.8 / 13.0 ps
+     - 11.8 / 13.1 ps
+     - 11.8 / 13.0 ps
    * - insertion delay at SS: clk, lite_clk, link_clk
-     - 321.5, 310.7, 266.3 ps
-     - 321.6, 311.1, 266.3 ps
-     - 321.5, 311.2, 266.3 ps
+     - 317.9, 300.8, 261.2 ps
+     - 317.9, 300.8, 261.2 ps
+     - 317.9, 300.8, 261.2 ps
    * - static drop, VDD / VSS
      - 1.466 % / 1.081 %
      - 1.466 % / 1.081 %
      - 1.466 % / 1.081 %
    * - power at SS on the workload
-     - 89.38 mW
-     - 89.38 mW
-     - 89.38 mW
+     - 89.49 mW
+     - 89.49 mW
+     - 89.49 mW
 
 The three revisions are therefore interchangeable at the ports, and a top
 closed with one holds with the others within these figures. The hand-off
@@ -424,7 +423,7 @@ folders ``build/handoff/base``, ``build/handoff/eco`` and
 Speed grade at 1.1 GHz
 ----------------------
 
-The grade ``pdet_1100`` (run r20) is the base revision's RTL laid out again
+The grade ``pdet_1100`` (run r23) is the base revision's RTL laid out again
 for a 0.909 ns ``clk`` on the same outline, floorplan, pins, grid and scan
 chains. It replaces the base revision at the same place in the SoC floorplan
 with no change at the top: ``make handoff`` checks its pin order file
@@ -440,8 +439,8 @@ What differs at the ports:
    :header-rows: 1
 
    * - item
-     - base revision (r20)
-     - 1.1 GHz grade (r20)
+     - base revision (r23)
+     - 1.1 GHz grade (r23)
    * - ``clk`` / ``lite_clk`` in the functional mode
      - 1.0 GHz / 500 MHz
      - 1.1 GHz (0.909 ns) / 550 MHz (1.818 ns)
@@ -456,20 +455,26 @@ What differs at the ports:
      - as given above
      - the same
    * - mean insertion delay at SS: ``clk``, ``lite_clk``, ``link_clk``
-     - 321.5, 310.7, 266.3 ps
-     - 323.1, 330.4, 230.0 ps
+     - 317.9, 300.8, 261.2 ps
+     - 324.7, 320.5, 240.6 ps
+   * - at TT
+     - 234.6, 222.5, 200.0 ps
+     - 240.8, 236.3, 182.0 ps
    * - at FF
-     - 189.1, 184.0, 162.5 ps
-     - 189.8, 193.8, 139.5 ps
-   * - worst hold at FF in either mode
-     - 13.0 ps
-     - 13.0 ps
+     - 187.2, 176.9, 164.4 ps
+     - 193.1, 187.4, 148.1 ps
+   * - spread of the port registers at SS: ``clk``, ``lite_clk``, ``link_clk``
+     - 8.7, 15.3, 4.2 ps
+     - 13.7, 17.8, 3.3 ps
+   * - worst hold at FF, functional / shift mode
+     - 11.8 / 13.0 ps
+     - 13.0 / 13.1 ps
    * - power at SS on the workload
-     - 89.38 mW, SRAMs at 33.5 mW stated
-     - 97.49 mW, SRAMs at 36.85 mW stated
+     - 89.49 mW, SRAMs at 33.5 mW stated
+     - 97.57 mW, SRAMs at 36.85 mW stated
    * - static drop at SS, VDD / VSS
      - 1.466 % / 1.081 %
-     - 1.607 % (10.1 mV) / 1.185 % (7.5 mV)
+     - 1.606 % (10.1 mV) / 1.381 % (8.7 mV)
 
 The SoC must deliver ``lite_clk`` at 550 MHz with the grade, from the source
 of ``clk``: at 500 MHz its edges would drift against those of a 1.1 GHz
@@ -477,15 +482,16 @@ of ``clk``: at 500 MHz its edges would drift against those of a 1.1 GHz
 keep the share of the cycle that the base revision's have, so the SoC's own
 paths to and from the ports must arrive within 410, 365 and 820 ps. Timed
 against the 1.0 GHz block's 450, 400 and 900 ps instead, at 0.909 ns on the
-grade's final layout and extraction of r20, the worst setup slack at SS is
-+54.4 ps at the pixel inputs, +8.5 ps at ``det_tready``, +128.2 ps at the
-AXI4-Lite inputs, and +80.6 and +453.3 ps at the stream and AXI4-Lite
+grade's final layout and extraction of r23, the worst setup slack at SS is
++60.6 ps at the pixel inputs, +15.6 ps at ``det_tready``, +23.7 ps at the
+AXI4-Lite inputs, and +125.4 and +463.1 ps at the stream and AXI4-Lite
 outputs, so this layout also meets those delays on every port (finding R15
 of *Design review*; the r13 layout missed them by 4.7 ps at the AXI4-Lite
-inputs). Sign-off was not run with them, so the locked budgets stay the
-grade's contract.
+inputs). ``make grade-own-checks`` repeats this on every grade layout
+(``flow/port_delay_check.tcl``). Sign-off was not run with them, so the
+locked budgets stay the grade's contract.
 The top grid's share of the 2 % drop limit shrinks with the grade: at most
-0.394 % (2.5 mV) on VDD and 0.815 % (5.1 mV) on VSS up to the straps of each
+0.394 % (2.5 mV) on VDD and 0.619 % (3.9 mV) on VSS up to the straps of each
 instance, if the SoC holds its cells to the same 2 %. ``lite_clk`` must still
 rise with every second ``clk`` rising edge.
 
@@ -498,12 +504,12 @@ revision), and the spare map of each comes with its hand-off folder. A late chan
 them in metal alone, on the layout as delivered.
 
 The edge-pair change is delivered in two forms with the same function, proved
-equal to the same patched RTL. The ECO revision adds 26 cells and keeps
+equal to the same patched RTL. The ECO revision adds 17 cells and keeps
 macros, pins, clock tree and grid, so it replaces the base revision while the
 base layers are still open. The metal revision changes no cell, fill
 included, and only the wiring on M1 to M7, so it replaces the base revision
 once the base layers are made: only the masks that its changed-layers record
-lists are made again, 13 of them in r20 (M1 to M7 and V1 to V6). Both keep the base revision's ports, pins, pin order,
+lists are made again, 13 of them in r23 (M1 to M7 and V1 to V6). Both keep the base revision's ports, pins, pin order,
 outline and clock tree, and their views replace the base revision's without a
 change at the top.
 

@@ -233,11 +233,31 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 5 (base) and 3 (grade) after repair on the kept trial
      - 0 router
      - not read
+   * - `r23 <r23_release_1_4.rst>`_
+     - 7675464 clean build (flow of 2e68b33); an earlier build at 2e68b33 cut off
+     - base, ECO, metal and 1.1 GHz grade, recorded and release runs, own checks
+     - +39.8 (base, ECO, metal), +41.7 (grade) worst at sign-off
+     - 0
+     - +11.8 ps (1.0 GHz), +13.0 ps (grade) func FF
+     - 5 (base) and 3 (grade) after repair, routed with no violation
+     - 0 router; deck DRC pass
+     - 6,396.2 (base, metal), 6,396.6 (ECO), 6,344.2 (grade), final with taps
+   * - `r24 <r24_second_seed.rst>`_
+     - 2e68b33 (first attempt at 5c8585e), build of its own
+     - base at placement seed 2, to the routed layout; not released
+     - +20.3 at global route after repair, +49.6 on the router's extraction (flow)
+     - 0
+     - -1.4 ps lite_clk FF on the router's extraction, before the ECO stage
+     - 4 before repair, 16 after
+     - not read
+     - not read
 
-``pdet_place.png`` is the placed layout of the base revision in r20
+``pdet_place.png`` is the placed layout of the base revision in r23
 (``make picture``), ``pdet_route.png`` the routed layout of the base revision
-in r20 (``make route-picture``), ``pdet_eco_area.png`` the part of the ECO
+in r23 (``make route-picture``), ``pdet_clk_tree.png`` the ``clk`` tree of
+the base revision's final layout in r23, its nets over the macros
+(``make clock-picture``), ``pdet_eco_area.png`` the part of the ECO
 revision's layout that r10 edited, ``pdet_1100_route.png`` the routed layout
-of the 1.1 GHz grade in r20 (``make grade-route-picture``), and
-``pdet_metal_area.png`` the pair-enable area of the metal revision in r20,
+of the 1.1 GHz grade in r23 (``make grade-route-picture``), and
+``pdet_metal_area.png`` the pair-enable area of the metal revision in r23,
 with the spares that it used picked out (``make metal-picture``).

@@ -4,51 +4,51 @@ pdet-base,bench_pixel_rate_pct,100.005
 pdet-base,bench_row_stall_cycles,0
 pdet-base,bench_stream_end_ns,284409
 pdet-base,bench_stream_start_ns,27101
-pdet-base,cell_area_um2,6327.21
+pdet-base,cell_area_um2,6396.19
 pdet-base,core_area_um2,53739.8
 pdet-base,die_area_um2,56036.2
 pdet-base,excepted_endpoints,6437
 pdet-base,exceptions,13
-pdet-base,hold_slack_ns,0.012998
+pdet-base,hold_slack_ns,0.011829
 pdet-base,max_delays_ns,3
 pdet-base,multicycles,1
 pdet-base,period_ns,1
-pdet-base,power_mw,89.3845
-pdet-base,setup_slack_ns,0.036826
+pdet-base,power_mw,89.4898
+pdet-base,setup_slack_ns,0.039808
 pdet-base,synth_cells,27450
 pdet-base,timed_endpoints,44342
-pdet-base,wire_length_um,858582
+pdet-base,wire_length_um,888579
 pdet-eco,bench_cycles,284409
 pdet-eco,bench_pixel_rate_pct,100.005
 pdet-eco,bench_row_stall_cycles,0
 pdet-eco,bench_stream_end_ns,284409
 pdet-eco,bench_stream_start_ns,27101
-pdet-eco,cell_area_um2,6328.36
+pdet-eco,cell_area_um2,6396.57
 pdet-eco,core_area_um2,53739.8
 pdet-eco,die_area_um2,56036.2
-pdet-eco,eco_cells_added_moved,26
+pdet-eco,eco_cells_added_moved,17
 pdet-eco,excepted_endpoints,6437
 pdet-eco,exceptions,13
-pdet-eco,hold_slack_ns,0.012999
+pdet-eco,hold_slack_ns,0.011828
 pdet-eco,max_delays_ns,3
 pdet-eco,multicycles,1
 pdet-eco,period_ns,1
-pdet-eco,power_mw,89.3839
-pdet-eco,setup_slack_ns,0.036683
+pdet-eco,power_mw,89.4873
+pdet-eco,setup_slack_ns,0.039808
 pdet-eco,synth_cells,27445
 pdet-eco,timed_endpoints,44342
-pdet-eco,wire_length_um,859285
+pdet-eco,wire_length_um,889259
 pdet-metal,bench_cycles,284409
 pdet-metal,bench_pixel_rate_pct,100.005
 pdet-metal,bench_row_stall_cycles,0
 pdet-metal,bench_stream_end_ns,284409
 pdet-metal,bench_stream_start_ns,27101
-pdet-metal,cell_area_um2,6327.21
+pdet-metal,cell_area_um2,6396.19
 pdet-metal,core_area_um2,53739.8
 pdet-metal,die_area_um2,56036.2
 pdet-metal,excepted_endpoints,6437
 pdet-metal,exceptions,13
-pdet-metal,hold_slack_ns,0.012977
+pdet-metal,hold_slack_ns,0.011827
 pdet-metal,max_delays_ns,3
 pdet-metal,metal_cells_added,0
 pdet-metal,metal_cells_moved,0
@@ -56,27 +56,27 @@ pdet-metal,metal_cells_removed,0
 pdet-metal,metal_cells_resized,0
 pdet-metal,multicycles,1
 pdet-metal,period_ns,1
-pdet-metal,power_mw,89.3826
-pdet-metal,setup_slack_ns,0.036759
+pdet-metal,power_mw,89.4896
+pdet-metal,setup_slack_ns,0.039808
 pdet-metal,synth_cells,27445
 pdet-metal,timed_endpoints,44342
-pdet-metal,wire_length_um,859183
+pdet-metal,wire_length_um,889218
 pdet_1100,bench_cycles,284409
 pdet_1100,bench_pixel_rate_pct,100.005
 pdet_1100,bench_row_stall_cycles,0
 pdet_1100,bench_stream_end_ns,258812
 pdet_1100,bench_stream_start_ns,24661
-pdet_1100,cell_area_um2,6355.36
+pdet_1100,cell_area_um2,6344.24
 pdet_1100,core_area_um2,53739.8
 pdet_1100,die_area_um2,56036.2
 pdet_1100,excepted_endpoints,6437
 pdet_1100,exceptions,13
-pdet_1100,hold_slack_ns,0.013028
+pdet_1100,hold_slack_ns,0.012981
 pdet_1100,max_delays_ns,2.727
 pdet_1100,multicycles,1
 pdet_1100,period_ns,0.909
-pdet_1100,power_mw,97.4859
-pdet_1100,setup_slack_ns,0.037929
+pdet_1100,power_mw,97.5685
+pdet_1100,setup_slack_ns,0.041712
 pdet_1100,synth_cells,27443
 pdet_1100,timed_endpoints,44338
-pdet_1100,wire_length_um,861710
+pdet_1100,wire_length_um,858799

@@ -58,9 +58,12 @@ set before [hold_cell_names]
 # the repair added 789 more on the base layout of release 1.4's first build
 # (r23, r25). They are taken out, so that the repair plans those nets again
 # on their global routes.
-set placed_buffers [lmap inst [$block getInsts] {
-    expr {[string match load_slew* [$inst getName]] ? [$inst getName] : [continue]}
-}]
+set placed_buffers {}
+if {$replan_slew_buffers} {
+    set placed_buffers [lmap inst [$block getInsts] {
+        expr {[string match load_slew* [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+}
 if {[llength $placed_buffers]} {
     remove_buffers {*}$placed_buffers
 }

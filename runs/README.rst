@@ -251,6 +251,16 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 4 before repair, 16 after
      - not read
      - not read
+   * - `r25 <r25_area_trials.rst>`_
+     - 7675464 with trial changes, copies of r23's build; 1.3 rebuilt at 2f36096
+     - base to the route stage in five trials, trial d to the final layout of
+       base and grade; partial sign-off of trial d's base
+     - +38.3 (trial d base, sign-off), +39.2 (trial d grade, flow)
+     - 0
+     - +10.8 ps func FF (trial d base, sign-off)
+     - 4 to 10 after repair; 4 (trial d base), 6 (grade)
+     - not read
+     - 6,330.7 at the route stage, 6,347.7 final (trial d base)
 
 ``pdet_place.png`` is the placed layout of the base revision in r23
 (``make picture``), ``pdet_route.png`` the routed layout of the base revision

@@ -34,9 +34,3 @@ set vt_recovery_margin 39
 # the base the same bound gave the builder another tree with 6 ps more spread
 # and 12 ps more latency, so the base keeps the size bound alone.
 set cluster_diameter 60
-
-# slew buffers of placement kept at the route stage
-# Planned again on the global routes, they took the grade's cell area down by
-# 33.5 um2 on a trial, but its routes moved the side sums' leaves and the
-# spread at SS rose from 30.1 to 42.0 ps (r25). The grade keeps them.
-set replan_slew_buffers 0

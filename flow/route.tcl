@@ -54,20 +54,6 @@ timing_summary $reports/timing_groute.txt {clk lite_clk link_clk} {slow fast}
 global_route -start_incremental
 open_hold_log route
 set before [hold_cell_names]
-# Placement's slew buffers were planned on its estimates, and with them kept
-# the repair added 789 more on the base layout of release 1.4's first build
-# (r23, r25). They are taken out, so that the repair plans those nets again
-# on their global routes.
-set placed_buffers {}
-if {$replan_slew_buffers} {
-    set placed_buffers [lmap inst [$block getInsts] {
-        expr {[string match load_slew* [$inst getName]] ? [$inst getName] : [continue]}
-    }]
-}
-if {[llength $placed_buffers]} {
-    remove_buffers {*}$placed_buffers
-}
-puts "slew buffers of earlier stages taken out: [llength $placed_buffers]"
 repair_design_scan 0 $slew_margin_route
 repair_timing -setup -setup_margin $setup_margin_route
 log_hold_cells route_setup func $before

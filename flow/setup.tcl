@@ -111,7 +111,6 @@ set vt_recovery_margin 38
 set hold_setup_margin ""
 set slew_margin_route ""
 set cluster_diameter ""
-set replan_slew_buffers 1
 if {$grade != 1000} {
     source [file join [file dirname [info script]] grade_$grade.tcl]
 }

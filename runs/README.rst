@@ -261,6 +261,16 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 4 to 10 after repair; 4 (trial d base), 6 (grade)
      - not read
      - 6,330.7 at the route stage, 6,347.7 final (trial d base)
+   * - `r26 <r26_route_change_build.rst>`_
+     - fc5ed1e clean build, not released
+     - stopped at the metal revision's routing (9 violations on its changed
+       nets); base, ECO and grade built
+     - +38.1 (base, flow)
+     - 0
+     - +10.9 ps func FF (base, flow)
+     - 4 (base) after repair
+     - 9 router violations on the metal revision's changed nets
+     - 6,347.7 (base), 6,348.5 (ECO), final with taps
 
 ``pdet_place.png`` is the placed layout of the base revision in r23
 (``make picture``), ``pdet_route.png`` the routed layout of the base revision

@@ -1,10 +1,10 @@
-r23: the first clean build of release 1.4
-=========================================
+r23: the clean build of release 1.4
+===================================
 
-All four layouts of this build passed sign-off, but the base revision missed
-the release's targets on standard-cell area and power on the workload. Run
-r25 traced the cause and changed the route stage, and r26 is the clean build
-that release 1.4 delivers. The grade's layout is the same in both.
+All four layouts of this build pass sign-off, and release 1.4 delivers them.
+The base revision misses the release's targets on standard-cell area and
+power on the workload; r25 traced the cause and tried five changes, and r26
+built the best of them, which the metal revision could not route.
 
 A fresh clone at commit 7675464, beside the locked copy of the limits and
 testbench, with an empty build folder, ran::
@@ -239,7 +239,8 @@ had rebuffered and upsized many drivers to make up for its 54 ps of spread
 kept their slews in hand. With the tighter tree, setup at the tree stage
 needed no such repair, so the slew repair on the routes did that work with
 buffers: 785 more ``load_slew`` cells and 406 fewer ``rebuffer`` cells than
-in 1.3. r25 traced this further and changed the route stage.
+in 1.3. r25 traced this further and tried five changes, and r26 built the
+best of them.
 
 The ECO and metal revisions against 1.3 and 1.1 (sign-off; the metal
 revision was added in 1.2, so r15 has none):
@@ -577,7 +578,7 @@ Not run
 -------
 
 - No fix was tried in this build for the two misses (standard-cell area
-  and power on the workload); r25 traced them and tried five changes.
+  and power on the workload); r25 and r26 record the attempts after it.
 - Neither the ECO stage's repairs nor the hold report read one corner a
   session, so they still take one reference register for both corners.
 - The flow's slew report and sign-off disagree on the grade's scan input

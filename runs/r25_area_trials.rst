@@ -158,16 +158,17 @@ a partial sign-off run (``--only power,slack,clocks,electrical``):
      - 272.3 ps, 6
 
 On the base, trial d meets the area and power targets with every other
-target of the release held, and the flow takes it (commit c6cd8c6). On the
-grade its new routes moved the side sums' leaves, and the spread of ``clk``
-at SS rose over the target, although no tree cell moved more than 2.27 um.
-The grade therefore keeps placement's slew buffers (commit fc5ed1e) and its
-layout of r23, whose power on the workload stays 0.08 mW above release 1.3's.
-Why the spread rose on the grade was not traced.
+target of the release that these runs measure. On the grade its new routes
+moved the side sums' leaves, and the spread of ``clk`` at SS rose over the
+target, although no tree cell moved more than 2.27 um; why was not traced.
+The flow took trial d for the base and kept placement's slew buffers on the
+grade (commits c6cd8c6 and fc5ed1e), and the clean build of that flow (r26)
+stopped at the metal revision, whose changed nets did not route on the new
+base. The flow went back to that of r23 (commit 71f583f).
 
 Not run
 -------
 
-Trials a, b, c and e were judged at the route stage alone. Trial d's ECO and
-metal revisions were not built, and the grade's trial had no sign-off run; the
-clean build of the release (r26) builds and signs off all four.
+Trials a, b, c and e were judged at the route stage alone. The grade's trial
+had no sign-off run. Trial d's ECO and metal revisions were built only in
+r26.

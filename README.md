@@ -85,7 +85,9 @@ commit 7675464 with an empty build folder, where `make handoff eco-equiv
 metal-equiv` built the four layouts to GDS and the hand-off views, `make -j2
 signoff` ran the recorded sign-off of all four and the project's own checks,
 and the release runs of all four followed on the same build at the same
-commit. Commit 7675464 holds the flow of 2e68b33 and adds only a run record.
+commit. Commit 7675464 holds the flow of 2e68b33 and adds only a run record,
+and the flow at the release tag is that of 7675464: a route-stage change
+that r25 and r26 tried was taken back.
 Timing is sign-off's, with extracted parasitics and 5 % OCV. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
@@ -161,15 +163,17 @@ grade meets the requirements' 1.0 GHz port delays on every port, now by a
 kept check on every grade layout (R15, `make grade-own-checks`).
 
 Two targets of release 1.4 are missed on the 1.0 GHz revisions, and one of
-them on the grade too. Each was missed by the release's one flow, its cause
-was traced, and no fix was tried in this release, so they stay open:
+them on the grade too. Their cause was traced and five changes were tried
+(r25); the best met both on the base but did not carry the metal revision
+(r26), so the misses stay open:
 
 - Standard-cell area of the base revision, 6,396.2 um2, is 1.09 % above
   1.3's 6,327.2 um2 against at most 0.5 %, and the ECO and metal revisions'
-  by as much. The route stage's slew repair
-  added 789 buffers on 508 nets, where 1.3's added 340 on 156, because the
-  tree stage's setup repair no longer rebuffers the drivers that in 1.3 also
-  kept those slews in hand (r23). The grade's area fell by 0.18 %.
+  by as much. The whole difference lies in slew buffers: in 1.3 the tree
+  stage's setup repair took out 338 of placement's slew buffers and buffered
+  those nets again, while the tighter tree of 1.4 leaves that repair nothing
+  to do, so the route stage mends those nets with 789 more buffers (340 in
+  1.3). The grade's area fell by 0.18 %.
 - Power on the workload at SS is 0.11 mW above 1.3's on the base revision
   (89.49 against 89.38 mW), 0.10 and 0.11 mW on the ECO and metal
   revisions, and 0.08 mW above on the grade (97.57 against 97.49 mW).
@@ -177,6 +181,11 @@ was traced, and no fix was tried in this release, so they stay open:
   3.17 mW), so the increase lies in the logic: on the base it comes with the
   added slew buffers, and on the grade 0.05 mW of it is leakage (2.28
   against 2.23 mW, with 5.3 % SLVT cells against 3.4 %).
+- Best figures: taking placement's slew buffers out before the route
+  stage's repair gave the base 6,347.7 um2 (+0.33 %) and 89.29 mW at
+  sign-off (trial d of r25). On that base the metal revision's changed nets
+  left 9 routing violations (r26), and on the grade the same change raised
+  the `clk` spread to 42.0 ps, so the release keeps the flow of r23.
 
 Weak points, written down in the run records: the SRAMs have a typical
 view only, so power, drop and every path through a macro are estimates;

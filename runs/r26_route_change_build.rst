@@ -17,9 +17,14 @@ The nine are shorts on M2, M3 and V2 among three changed nets
 (``_31849_``, ``metal_net11``, ``net6001``) and three held nets, and one open
 on ``net7809``, all within 4 um of x 86, y 163, beside the pair-enable
 registers. The cells there differ from r23's only in slew and setup buffers
-(263 cells against 268 in the same window), so the area is not fuller. Why
-the router could not resolve them was not traced, and no change of the metal
-stage was tried.
+(263 cells against 268 in the same window), so the area is not fuller. The
+shorted nets all end on the cells of spare group ``spare31`` (its NAND2,
+inverter and buffer), which abut, so the router has few ways into their
+pins. One change of the metal stage was tried on this build: giving the
+global router the held wires of M2 to M7 as obstructions, not only those of
+M5 to M7. The route calls then left the same 27, 9, 9 and 9 violations, and
+the change was not kept. Why the router could not resolve them was not
+traced further.
 
 What the build had made by then:
 

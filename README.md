@@ -115,7 +115,7 @@ rest on the SRAMs' typical-only views are estimates.
 | antenna | clean | not applicable, ASAP7 has no antenna rules | not applicable | not applicable | not applicable |
 | power | release 1.4: not above 1.3's 89.38 mW (97.49 mW for the grade) on the workload, clock tree not above 2.99 mW (3.17 mW) | 89.49 mW at SS on the workload: **miss**, +0.11 mW; 73.24 mW of it the SRAMs' stated power; clock tree 2.95 mW; leakage 2.19 mW | 89.49 mW: **miss**, +0.10 mW on 1.3's 89.38; clock tree 2.95 mW, leakage 2.19 mW | 89.49 mW: **miss**, +0.11 mW; clock tree 2.95 mW, leakage 2.19 mW | 97.57 mW at 0.909 ns: **miss**, +0.08 mW; 80.39 mW of it the SRAMs; clock tree 3.14 mW; leakage 2.28 mW |
 | static IR drop | at most 2 % per rail | 1.466 % VDD, 1.081 % VSS | the same | the same | 1.606 % VDD, 1.381 % VSS |
-| equivalence | final netlist equal to the RTL | proved against synthesis; RTL match with 67 of 32,544 points by random cycles | proved against the patched synthesis and RTL (`make eco-equiv`); 128 points by random cycles | proved against the patched synthesis and RTL (`make metal-equiv`); 128 points by random cycles | proved against synthesis; 102 points by random cycles |
+| equivalence | final netlist equal to the RTL | proved against synthesis; RTL match with 36 of 32,544 points by random cycles | proved against the patched synthesis and RTL (`make eco-equiv`); 49 points by random cycles | proved against the patched synthesis and RTL (`make metal-equiv`); 118 points by random cycles | proved against synthesis; 100 of 32,541 points by random cycles |
 | scan | eight chains, equal within 5 % | 1,155 to 1,205 flops (4.33 %), every chain shifts (make scan-sim) | the same, every chain shifts | the same, every chain shifts | 1,155 to 1,205 (4.33 %), every chain shifts |
 | reset | no control output unknown after reset | none over 4,505 cycles, RTL and final netlist (make xprop) | none | none | none |
 | coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 %, the three survivors proved harmless | the same | the same | the same |
@@ -189,7 +189,7 @@ them on the grade too. Their cause was traced and five changes were tried
 
 Weak points, written down in the run records: the SRAMs have a typical
 view only, so power, drop and every path through a macro are estimates;
-67 to 128 compare points of the RTL match rest on random cycles (the
+36 to 118 compare points of the RTL match rest on random cycles (the
 lane-sum adder trees, whose synthesized netlist the equivalence tool
 proves); the three surviving mutants of the gradient unit are proved
 harmless by the project's own proof, which the mutant check cannot read.

@@ -571,8 +571,11 @@ after the recorded runs (07:49 to 07:54), and every one passed:
 - the grade's 1.0 GHz port-delay check above.
 
 ``make hold-report``, ``make worst-paths``, ``make grade-hold-report`` and
-``make grade-worst-paths`` ran on the clean build before the recorded runs
-(07:04 to 07:06), and the clock reports of all four at 07:10.
+``make grade-worst-paths`` ran on the clean build beside the recorded runs
+(07:04 to 07:06), and the clock reports of all four at 07:10. ``make
+picture route-picture clock-picture metal-picture grade-route-picture`` drew
+the pictures in ``runs/`` from this build (07:56 to 07:58), each equal by hash
+to the one drawn from the earlier build.
 
 Not run
 -------

@@ -224,8 +224,8 @@ sign-off's early run on the placed DEF, the scan shift simulation through all
 eight chains, the four-state reset check, and the 1.1 GHz grade's synthesis,
 placement and early sign-off run on its placed DEF. Each project check runs
 first on its own bad case and must fail there. CI passed in a dry run from a
-clean clone with an empty HOME in 17.0 minutes at commit 2e68b33, whose flow
-release 1.4 holds; release 1.3 took 20.8 minutes at commit c5c8450, beside two
+clean clone with an empty HOME in 14.1 minutes at commit 8dc6460, whose flow
+release 1.4 holds, and in 17.0 minutes at commit 2e68b33; release 1.3 took 20.8 minutes at commit c5c8450, beside two
 sign-off runs of r20, and 18.7 minutes at commit fa78522, beside its layout
 build; release 1.2 took 18.3 minutes at commit b792f49.
 

@@ -586,8 +586,12 @@ Not run
   session, so they still take one reference register for both corners.
 - The flow's slew report and sign-off disagree on the grade's scan input
   ``u_accumulate.done_level[5]`` (145 ps in the flow's session, 283.2 ps at
-  sign-off, on nets of the same capacitance in both extractions); the cause
-  was not found.
+  sign-off), although both read the same parasitics of that net (identical
+  SPEF sections, 33.0 fF). The net runs 146 um on M7 from the ``scan_in[5]``
+  buffer at the south edge. The layout tool gave 144.9 ps with each of the
+  delay calculators it takes (dmp_ceff_elmore, dmp_ceff_two_pole, arnoldi,
+  prima), so it likely leaves out the slew that the wire's resistance adds
+  at the far pin; this was not proved.
 - Useful skew, any RTL change, and sign-off with the 1.0 GHz port delays on
   the grade were not tried. The gate-level simulation of the grade is
   sign-off's gatesim alone.

@@ -198,8 +198,11 @@ its band as the report's one decimal gives it: its feed net's wiring is the
 base revision's, but its extracted capacitance rose from 21.2 to 24.4 fF
 beside the metal revision's new wires (r23). The flow's slew report and
 sign-off disagree on one scan input of the grade (145 ps in the flow's
-session, 283.2 ps at sign-off on the same extraction), and the cause is not
-settled, so the table gives sign-off's figure. The ECO stage's repairs still
+session, 283.2 ps at sign-off on the same extraction), so the table gives
+sign-off's figure. The net runs 146 um on M7 from the `scan_in[5]` buffer at
+the south edge, and the layout tool reads the same 144.9 ps with every delay
+calculator it accepts, so it likely leaves out the slew that the wire's
+resistance adds at the far pin, which sign-off counts; this was not proved. The ECO stage's repairs still
 load both corners in one session, so they may take another reference
 register than sign-off: the base revision's AXI4-Lite inputs read 11.8 ps at
 FF after a repair aimed at 13 ps. A second placement seed of the base held

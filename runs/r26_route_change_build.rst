@@ -11,7 +11,7 @@ routing of its changed nets::
     route call 2: 9 violations
     route call 3: 9 violations
     route call 4: 9 violations
-    Error: metal_route.tcl, 81 9 routing violations are left on the changed nets
+    9 routing violations are left on the changed nets
 
 The nine are shorts on M2, M3 and V2 among three changed nets
 (``_31849_``, ``metal_net11``, ``net6001``) and three held nets, and one open

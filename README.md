@@ -33,10 +33,10 @@ Release 1.4 is a flow release on the same RTL (frozen at 6212fed), outline,
 pins, pin order and spare plan. In release 1.3 the `clk` tree set the base
 revision's setup margin: the builder left 18.9 ps of spread, but legalization
 then pushed 92 of its cells more than 10 um out of the placement regions and
-the spread reached 60.5 ps at sign-off. The trace (run r21) measured every
+the spread reached 60.5 ps at sign-off. The trace (run r21, on the 1.3 layouts of commit c5c8450) measured every
 tree cell from the builder to the final layout, and the flow takes each fix
 at its cause (`flow/README.rst`, section Clock plan of release 1.4; review
-R37 to R45 in `doc/design_review.rst`; trials in r22):
+R37 to R45 in `doc/design_review.rst`; trials in r22, up to commit da8cfb1):
 
 - Tree cells that the builder puts inside a placement region join its group
   before legalization, and every tree cell is FIRM once legalized, so that no
@@ -54,7 +54,7 @@ R37 to R45 in `doc/design_review.rst`; trials in r22):
   and hold repair on the grade 38 ps, so that setup stays at release 1.3's.
 - The route stage counts overflow from the router's printed total and stops
   when a route prints none. The scan order step accepts a chain that ends at
-  its port, which a second placement seed needed (r24).
+  its port, which a second placement seed needed (r24, commit 2e68b33).
 - `flow/check_targets.py` adds the tree, latency (spread, mean, SRAM leads)
   and setup targets and holds every revision to 1.3's hold cells;
   `flow/port_delay_check.tcl` times every grade layout with the 1.0 GHz port
@@ -164,8 +164,9 @@ kept check on every grade layout (R15, `make grade-own-checks`).
 
 Two targets of release 1.4 are missed on the 1.0 GHz revisions, and one of
 them on the grade too. Their cause was traced and five changes were tried
-(r25); the best met both on the base but did not carry the metal revision
-(r26), so the misses stay open:
+(r25, on r23's build with trial changes to commit 7675464); the best met both
+on the base but did not carry the metal revision (r26, commit fc5ed1e), so
+the misses stay open:
 
 - Standard-cell area of the base revision, 6,396.2 um2, is 1.09 % above
   1.3's 6,327.2 um2 against at most 0.5 %, and the ECO and metal revisions'
@@ -197,7 +198,7 @@ The metal revision's `u_partial0` clock pin leads by 70.0 ps, at the edge of
 its band as the report's one decimal gives it: its feed net's wiring is the
 base revision's, but its extracted capacitance rose from 21.2 to 24.4 fF
 beside the metal revision's new wires (r23). The flow's slew report and
-sign-off disagree on one scan input of the grade (145 ps in the flow's
+sign-off disagree on one scan input of the grade in r23 (145 ps in the flow's
 session, 283.2 ps at sign-off on the same extraction), so the table gives
 sign-off's figure. The net runs 146 um on M7 from the `scan_in[5]` buffer at
 the south edge, and the layout tool reads the same 144.9 ps with every delay
@@ -208,7 +209,7 @@ register than sign-off: the base revision's AXI4-Lite inputs read 11.8 ps at
 FF after a repair aimed at 13 ps. A second placement seed of the base held
 the tree (1.40 um largest move) but left 16 tracks of overflow after repair
 and a 1.4 ps hold miss on the router's extraction before the ECO stage
-(r24), so the overflow margin rests on the release layout.
+(r24, commit 2e68b33), so the overflow margin rests on the release layout.
 
 ## Building and testing
 

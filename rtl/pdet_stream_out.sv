@@ -24,6 +24,7 @@ module pdet_stream_out (
   logic [3:0]       stored;
   logic [WIDTH-1:0] head;
   logic             full;
+  logic             head_valid;
   logic             accept;
   logic             take;
   logic             refill;
@@ -32,7 +33,7 @@ module pdet_stream_out (
   // the full test ignores a beat leaving in the same cycle, to keep det_tready off the drop path
   assign full = stored == 4'(DEPTH);
   assign accept = det_valid & ~full;
-  assign take = ~det_tvalid | det_tready;
+  assign take = ~head_valid | det_tready;
   assign refill = take & (stored != 4'd0);
   assign bypass = take & (stored == 4'd0) & accept;
 
@@ -107,11 +108,14 @@ module pdet_stream_out (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      det_tvalid <= 1'b0;
+      head_valid <= 1'b0;
     end else if (take) begin
-      det_tvalid <= (stored != 4'd0) | accept;
+      head_valid <= (stored != 4'd0) | accept;
     end
   end
+
+  // the register clears one edge after rst rises, so the port is masked to fall with pix_tready
+  assign det_tvalid = head_valid & ~rst;
 
   assign det_tdata = {{(64-WIDTH){1'b0}}, head};
   assign det_tlast = 1'b1;

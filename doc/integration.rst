@@ -526,8 +526,8 @@ block of its own, on its own outline with its own pin order, and it does not
 take the place of ``pdet`` in a floorplan. Ports, port names, pin sides,
 clocks, modes, resets, port budgets, constraints and the edge-pair change are
 those of ``pdet``, and so is everything given above unless this section says
-otherwise. Banks 6 and 7 are unmapped: every access to 0x7000 to 0x7FFF is
-answered DECERR (*pdet interface*, section Six-offset derivative). It is
+otherwise. Banks 6 and 7 (0x7000 to 0x7FFF) are unmapped, and their
+responses are given in *pdet interface*, section Six-offset derivative. It is
 delivered as a base revision and an ECO revision, made by the same ECO stage
 from the same patch, in ``build/handoff/pdet6-base`` and
 ``build/handoff/pdet6-eco`` with the same files as the other folders. The

@@ -326,7 +326,8 @@ the ``lite_clk`` edge that accepts the write to CTRL.
        a level, which is then taken, flushed and drained as above. Otherwise no further beat is
        accepted, and IDLE rises after the drain.
    * - RUN set again before IDLE has risen
-     - The block continues without going idle.
+     - The block continues without going idle, and beats are accepted
+       again within 4 ``clk`` cycles of the edge that sets RUN.
 
 While IDLE = 1 the weight banks and the score-line memory belong to the load
 sequencer, ``pix_tready`` is low and, with RUN = 0, the weight and threshold
@@ -342,9 +343,9 @@ accepted until its response has been taken. A write is accepted only when
 ``cfg_awvalid`` and ``cfg_wvalid`` are both high, and both channels are
 accepted in the same cycle.
 
-The slave picks its next transaction at a ``lite_clk`` edge, from the
-requests present at that edge, and raises the ready outputs of that
-transaction alone in the following cycle. A write counts as present only when
+The slave picks its next transaction at the first ``lite_clk`` edge at
+which it is free, from the requests present at that edge, and raises the
+ready outputs of that transaction alone in the following cycle. A write counts as present only when
 ``cfg_awvalid`` and ``cfg_wvalid`` are both high. When a write and a read are
 both present at the edge that picks, the write is taken first. A read that
 has already been picked, shown by ``cfg_arready`` high, is taken before a
@@ -366,7 +367,8 @@ write that arrives after the pick.
        core reset
    * - 3
      - DECERR
-     - read or write of an unmapped address, whatever ``cfg_wstrb``
+     - read or write of an unmapped address, whatever ``cfg_wstrb``,
+       unless caught by the core reset
 
 A transaction that receives SLVERR or DECERR has no effect, and the read data
 of an error response is 0.
@@ -419,8 +421,8 @@ Registers
 Register bits not listed read as 0 and ignore writes. The weight space fills
 0x4000 to 0x7FFF and the threshold space 0x8000 to 0x80FF, and every address
 outside these and 0x0000 to 0x000F is unmapped. Writes to STATUS and
-DROP_COUNT are answered OKAY and change nothing. DROP_COUNT is cleared only
-by the core reset. A pair index 8a + b (a the label of the pixel, b that of
+DROP_COUNT with ``cfg_wstrb`` = ``4'hF`` are answered OKAY and change
+nothing. DROP_COUNT is cleared only by the core reset. A pair index 8a + b (a the label of the pixel, b that of
 its partner) selects word w of bank k for offset k, and lane p of that word
 is the weight added to window position p.
 
@@ -502,7 +504,8 @@ ready outputs therefore fall at the first ``lite_clk`` edge after the hold
 rises, two or three ``clk`` cycles before the core reset, and rise again at
 the first ``lite_clk`` edge after the hold falls, three or four ``clk``
 cycles after the core reset ends. A transaction taken at the edge at which
-the ready outputs fall is answered SLVERR and has no effect.
+the ready outputs fall is answered SLVERR, whatever its address, and has
+no effect.
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +541,12 @@ the ready outputs fall is answered SLVERR and has no effect.
 Beats accepted before the core reset is asserted are discarded with the
 level they belong to. The source need not be reset with the core. If it goes
 on with the rest of the level, those beats are accepted and dropped once RUN
-is set, so the stream neither stalls nor starts a level in its middle, and
-the next level is processed normally. While the source offers them, dropped
-beats are accepted at least once every 8 ``clk`` cycles. Clearing RUN while beats are being
-dropped takes effect at once: no further beat is accepted, and IDLE rises
-within 64 ``clk`` cycles.
+is set, so the stream neither stalls nor starts a level in its middle,
+provided the source drives ``pix_tuser[0]`` = 0 on every beat but a level's
+first, and the next level is processed normally. While the source offers
+them, dropped beats are accepted at least once every 8 ``clk`` cycles.
+Clearing RUN while beats are being dropped acts as between levels: at most the beat of the next ``clk`` cycle
+is accepted, and IDLE rises within 64 ``clk`` cycles.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
@@ -555,7 +559,9 @@ low. A transaction in flight, accepted or
 with its response presented, is dropped without a response. A macro write
 that has already started completes. The core keeps running, the pixel and
 detection streams continue, and the registers keep their values. From the
-first ``lite_clk`` edge after it ends a new transaction can be accepted.
+first ``lite_clk`` edge after it ends a new transaction can be accepted, or
+up to two ``lite_clk`` edges later, while a macro access that it cut
+finishes.
 
 When both resets overlap, the configuration reset keeps every AXI4-Lite
 valid output low, so a transaction in flight receives no response.
@@ -661,6 +667,6 @@ of offsets 0 to 5, and the detection format is unchanged.
      - unmapped
 
 Every read or write of 0x7000 to 0x7FFF is answered DECERR, whatever
-``cfg_wstrb``, RUN and IDLE. Such a write has no effect. A write to slot 7
-there commits no macro word, and a write to slots 0 to 6 there leaves the
+``cfg_wstrb``, RUN and IDLE, unless caught by the core reset. Such a write
+has no effect. A write to slot 7 there commits no macro word, and a write to slots 0 to 6 there leaves the
 staging register as it was. A read there returns 0.

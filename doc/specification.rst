@@ -387,7 +387,7 @@ Detection rate
 
 A window completes only in pixel row 7 of a cell row, at most one per cell
 segment, so detections arise at most once every 8 cycles. The detection port
-can send one a cycle, and the 16-entry FIFO rides out at least 128 cycles of
+can send one a cycle, and the 16-entry FIFO rides out at least 126 cycles of
 ``det_tready`` low at the highest rate before a detection is dropped. The
 pyramid above has 178,257 windows per frame, 10.7 million a second, against
 a bound of 125 million.
@@ -491,9 +491,8 @@ synchronizer output and falls two cycles after ``rst``. It clears CTRL and
 MAG_THRESHOLD and blocks the load sequencer. The AXI4-Lite side takes it
 through a ``lite_clk`` register (``hold_seen``) for its ready outputs, which
 therefore fall at the first ``lite_clk`` edge after the hold rises, two or
-three ``clk`` cycles before the core reset. A transaction taken at that edge
-is answered SLVERR and has no effect. The register is needed because the hold
-can change at the ``clk`` edge between two ``lite_clk`` edges, from which the
+three ``clk`` cycles before the core reset. The register is needed because
+the hold can change at the ``clk`` edge between two ``lite_clk`` edges, from which the
 900 ps output budget leaves only 40 ps to the port. The four flops keep the
 core reset behind the ready outputs by at least one ``lite_clk`` cycle.
 
@@ -1255,9 +1254,9 @@ table under Pairs and offsets, for an SoC whose classifier is trained on
 those. It has twelve SRAM macros, with weight banks ``u_weight0`` to
 ``u_weight5``. Ports, clocks, modes, port budgets, the registers, the
 edge-pair ECO and the targets of this specification are those of ``pdet``,
-except that only banks 0 to 5 of the weight space are mapped. Any access to
-banks 6 and 7 (0x7000 to 0x7FFF) is answered DECERR, as given in *pdet
-interface*, section Six-offset derivative.
+except that only banks 0 to 5 of the weight space are mapped. The responses
+to banks 6 and 7 (0x7000 to 0x7FFF) are given in *pdet interface*, section
+Six-offset derivative.
 
 Choosing the count
 ~~~~~~~~~~~~~~~~~~

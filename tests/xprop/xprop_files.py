@@ -20,9 +20,10 @@ KIT_FILES = (
 )
 SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-# the bad copy: det_tvalid loses its reset and keeps its power-up value until a beat leaves
+# the bad copy: the register behind det_tvalid loses its reset and keeps its power-up value until a
+# beat leaves
 BAD_FILE = "rtl/pdet_stream_out.sv"
-BAD_FROM = re.compile(r"if \(rst\) begin\s*det_tvalid <= 1'b0;\s*end else if \(take\) begin")
+BAD_FROM = re.compile(r"if \(rst\) begin\s*head_valid <= 1'b0;\s*end else if \(take\) begin")
 BAD_TO = "if (take) begin"
 
 
@@ -70,7 +71,7 @@ def main():
         if name.endswith(BAD_FILE):
             text, count = BAD_FROM.subn(BAD_TO, text)
             if count != 1:
-                sys.exit(f"xprop: the reset of det_tvalid was not found in {name}")
+                sys.exit(f"xprop: the reset of head_valid was not found in {name}")
         with open(target, "w") as handle:
             handle.write(text)
         bad.append(target)

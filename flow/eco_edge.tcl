@@ -381,6 +381,13 @@ proc chain_loads {net} {
     while {[llength $nets]} {
         set current [lindex $nets end]
         set nets [lrange $nets 0 end-1]
+        # placement repair can take the output buffer's place with one of its own, so a chain
+        # may end at its scan output port
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -429,6 +436,9 @@ foreach flop $new_flops {
     [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
     [$flop findITerm SI] connect $chain_net
     set load [lindex $next 0]
+    if {[$load getTypeName] eq "dbBTerm"} {
+        error "new flop $name: [$nearest getName] ends its chain at [$load getName]"
+    }
     dict set touched [[$load getNet] getName] [$load getNet]
     $load disconnect
     $load connect [[$flop findITerm QN] getNet]
@@ -653,7 +663,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
             lappend chain_faults "chain $chain ends after $length flops at [llength $next] scan loads"
             break
         }
-        set inst [[lindex $next 0] getInst]
+        set load [lindex $next 0]
+        if {[$load getTypeName] eq "dbBTerm"} {
+            if {[$load getName] ne "scan_out\[$chain\]"} {
+                lappend chain_faults "chain $chain ends on [$load getName]"
+            }
+            break
+        }
+        set inst [$load getInst]
         if {[string match scan_out_buffer_* [$inst getName]]} {
             if {[$inst getName] ne "scan_out_buffer_$chain"} {
                 lappend chain_faults "chain $chain ends on [$inst getName]"

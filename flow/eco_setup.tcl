@@ -7,8 +7,10 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # shift mode's hold cells in place: on the layouts of release 1.2 such cells
 # at the end of accumulator adder chains took functional setup to +2.1 ps at
 # sign-off. The functional mode then swaps SLVT cells back to LVT, and mends
-# setup under 10 ps and hold under the margin, keeping hold cells off paths
-# with less than the recovery margin of setup. The stage routes the changed
+# setup under the recovery margin and hold under the margin, keeping hold
+# cells off paths with less than the recovery margin of setup. The setup
+# repair aims at the recovery margin, the release's setup at SS, since a
+# shift hold cell at an adder chain's end can leave less. The stage routes the changed
 # nets, the Makefile extracts final.def again, and final_report.tcl judges it.
 read_corner_libraries
 read_db $flow_dir/final.odb
@@ -16,7 +18,7 @@ set_layers
 set_repair_cells
 set block [ord::get_db_block]
 set reports $flow_dir/reports
-set setup_keep 10
+set setup_keep $vt_recovery_margin
 estimate_parasitics -placement
 read_spef $flow_dir/final.spef
 set ::clock_tree_built 1

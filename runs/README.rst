@@ -312,17 +312,39 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router violations; DRC and LVS pass on all six
      - 6,396.2 (base, metal), 6,396.7 (ECO), 6,344.2 (grade), 5,708.6 (pdet6
        base), 5,708.7 (pdet6 ECO), final with taps
+   * - `r31 <r31_det_tvalid_mend.rst>`_
+     - 033b0f2 with dc03195 and 5ee3ec7, trial build
+     - RTL mend of ``det_tvalid`` and its test; six layouts to GDS after two
+       stops (ECO stage's scan walk on pdet6, grade's setup margin)
+     - +38.4 (base), +38.4 (grade, after 5ee3ec7; +27.1 before), +47.4
+       (pdet6), flow's last report
+     - 0
+     - +12.9 ps shift FF (grade, flow)
+     - 3 and 3 (pdet6), none in the strip
+     - 0 router violations
+     - not read
+   * - `r32 <r32_clean_build_after_mend.rst>`_
+     - 5ee3ec7, clean build
+     - six layouts to GDS and hand-off views; recorded sign-off of all six
+       passes; own tree checks miss on five
+     - +38.4 (base, metal), +38.8 (ECO), +39.2 (grade), +47.6 (pdet6),
+       sign-off
+     - 0
+     - +13.0 (base, metal), +13.1 (ECO, pdet6), +12.9 (grade) ps FF
+     - 3 and 2 (base), 4 and 11 (grade), 3 and 3 (pdet6)
+     - 0 router violations; DRC and LVS pass on all six
+     - 6,320.2 (base, metal), 6,320.4 (ECO), 6,324.7 (grade), 5,710.6 (pdet6)
 
-``pdet_place.png`` is the placed layout of the base revision in r23
+``pdet_place.png`` is the placed layout of the base revision in r32
 (``make picture``), ``pdet_route.png`` the routed layout of the base revision
-in r23 (``make route-picture``), ``pdet_clk_tree.png`` the ``clk`` tree of
-the base revision's final layout in r23, its nets over the macros
+in r32 (``make route-picture``), ``pdet_clk_tree.png`` the ``clk`` tree of
+the base revision's final layout in r32, its nets over the macros
 (``make clock-picture``), ``pdet_eco_area.png`` the part of the ECO
 revision's layout that r10 edited, ``pdet_1100_route.png`` the routed layout
-of the 1.1 GHz grade in r23 (``make grade-route-picture``), and
-``pdet_metal_area.png`` the pair-enable area of the metal revision in r23,
+of the 1.1 GHz grade in r32 (``make grade-route-picture``), and
+``pdet_metal_area.png`` the pair-enable area of the metal revision in r32,
 with the spares that it used picked out (``make metal-picture``).
 ``pdet6_place.png``, ``pdet6_route.png`` and ``pdet6_clk_tree.png`` are the
 placed and routed layouts of the six-offset derivative and its ``clk`` tree
-in r28's trial c, which the clean build of release 1.5 rebuilt
+in r32
 (``make pdet6-picture``, ``pdet6-route-picture``, ``pdet6-clock-picture``).

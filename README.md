@@ -12,9 +12,9 @@ from west to east on its own clock. The block is flat, with 14 SRAM macros.
 Its derivative `pdet6` is the same design with six offsets and the
 requirements' twelve SRAMs, on a smaller outline of its own.
 
-| `pdet`, base revision (r30) | 1.1 GHz grade (r30) | `pdet6`, base revision (r30) |
+| `pdet`, base revision (r32) | 1.1 GHz grade (r32) | `pdet6`, base revision (r32) |
 |---|---|---|
-| <img src="runs/pdet_route.png" width="300" alt="routed layout of the base revision, run r30"> | <img src="runs/pdet_1100_route.png" width="300" alt="routed layout of the 1.1 GHz grade, run r30"> | <img src="runs/pdet6_route.png" width="280" alt="routed layout of the six-offset derivative, run r30"> |
+| <img src="runs/pdet_route.png" width="300" alt="routed layout of the base revision, run r32"> | <img src="runs/pdet_1100_route.png" width="300" alt="routed layout of the 1.1 GHz grade, run r32"> | <img src="runs/pdet6_route.png" width="280" alt="routed layout of the six-offset derivative, run r32"> |
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -33,12 +33,21 @@ revision, made by the same flow and the same ECO stage from the same patch.
 
 ## Changes since 1.4
 
-Release 1.5 adds the derivative and changes no RTL of the block: the define
-`PDET_SIX_OFFSETS` sets six offsets and leaves out banks 6 and 7, whose
-instance text stays, and without it synthesis writes a netlist
-byte-identical to release 1.4's. The base, metal and grade layouts rebuild
-with r23's hashes; the ECO revision's changes for the reason below.
+Release 1.5 adds the derivative and mends one fault of the RTL:
+`det_tvalid` stayed high for the first cycle of the core reset, and now
+falls in that cycle together with `pix_tready`, in every configuration
+(r31). Every layout is therefore new (r32).
 
+- `det_tvalid` is the FIFO's output register AND NOT the core reset. The
+  testbench times the stream outputs from the first cycle of the core reset
+  and raises `det_tready` in that cycle with detections waiting; the RTL
+  before the mend fails it at both offset counts (r31).
+- The ECO stage's scan walk accepts a chain that ends at its own output
+  port, as the scan order step does, and the last check repairs setup up to
+  the recovery margin (38 ps, 39 ps on the grade) rather than 10 ps. Both
+  were met on the first layouts after the mend (r31).
+- The define `PDET_SIX_OFFSETS` sets six offsets and leaves out banks 6 and
+  7, whose instance text stays.
 - The derivative's outline is fixed from its first synthesis (25,152 cells
   against the planned 25,000) and placement: 265.302 x 176.850 um of core at
   51.99 %, a die of 48,920 um2 (r27). The column plan is the block's without
@@ -50,45 +59,57 @@ with r23's hashes; the ECO revision's changes for the reason below.
   keeps 38 ps of setup on the derivative. Five trial layouts led there (r28).
 - The model, the generated cases (`tests/cases/six`), the testbench and the
   four-state check take the offset count; at six the bench adds the DECERR
-  of banks 6 and 7. The testbench's checks at eight offsets are unchanged.
-- The ECO revision's last check and the hold report read one corner a
-  session, as the last report does, so the ECO revision's AXI4-Lite inputs
-  read +14.1 ps of hold at FF where they read +11.8 ps (r29).
+  of banks 6 and 7.
+- The ECO revisions' last check and the hold report read one corner a
+  session, as the last report does (r29).
 - The grade's AXI4-Lite margin against the 1.0 GHz port delays (+128.2 ps in
   r20, +23.7 ps in r23) was traced to the tighter tree of release 1.4, whose
-  setup repair no longer touched the decode on that path; it is no fault.
-  The check itself now reads SS alone, as sign-off does (r29).
+  setup repair no longer touched the decode on that path; the check now
+  reads SS alone, as sign-off does (r29).
 - The floorplan check holds the derivative's own figures, the target check
   its setup margin, its twelve SRAM leads and the strip's own overflow, and
   each new item fails on its own bad case. CI builds the derivative's bench,
   placement, floorplan and target checks, equivalence proof and early
   sign-off run, in three jobs.
+- The interface states seven rules as the design behaves, among them the
+  FIFO's ride-out of 126 cycles of `det_tready` low (commit 5ba22d8).
 
 Release 1.4 kept the clock trees where they are built (r21 to r23), 1.3
 recovered hold cells, power and margins (r19, r20), 1.2 added the spare
 cells and the metal revision (r16 to r18), 1.1 the 1.1 GHz grade (r15), and
 1.0.1 the hand-off pin order file (r14).
 
-| `clk` tree of `pdet6` (r30) | `clk` tree of `pdet` (r30) | metal revision, pair-enable area (r30) |
+| `clk` tree of `pdet6` (r32) | `clk` tree of `pdet` (r32) | metal revision, pair-enable area (r32) |
 |---|---|---|
-| <img src="runs/pdet6_clk_tree.png" width="260" alt="clk tree of the six-offset derivative over its layout, run r30"> | <img src="runs/pdet_clk_tree.png" width="260" alt="clk tree of the base revision over its layout, run r30"> | <img src="runs/pdet_metal_area.png" width="260" alt="pair-enable area of the metal revision, spares used in green, run r30"> |
+| <img src="runs/pdet6_clk_tree.png" width="260" alt="clk tree of the six-offset derivative over its layout, run r32"> | <img src="runs/pdet_clk_tree.png" width="260" alt="clk tree of the base revision over its layout, run r32"> | <img src="runs/pdet_metal_area.png" width="260" alt="pair-enable area of the metal revision, spares used in green, run r32"> |
 
 The `clk` trees of the final layouts, their buffers, gates and nets over the
 macros (`make pdet6-clock-picture`, `make clock-picture`), and the
 pair-enable area of the metal revision with the spares that the change used
-picked out (`make metal-picture`). The block's pictures were drawn from
-r23's layouts, which r30 rebuilt with the same hashes.
+picked out (`make metal-picture`), all drawn from r32's layouts.
 
 ## Targets and results
 
-All figures are from the clean build of 1.5 (run r30): a fresh clone at
-commit 285ca93 with an empty build folder, where `make -j2 signoff` built
-the six layouts to GDS and the hand-off views, proved the ECO and metal
-netlists, ran the recorded sign-off of all six and the project's own checks,
-and the release runs followed on the same build at the same
-commit, as far as they ran (section What is closed and what is open). The
-base, metal and grade layouts are r23's by hash, so their figures are r23's
-again; the ECO revision's last check changed (r29).
+The layouts after the mend of `det_tvalid` are r32's: a clean build at
+commit 5ee3ec7 in which all six give SIGNOFF PASS, recorded in
+`runs/signoff.csv`. Their main figures, by sign-off at SS and the project's
+own checks, are in the record of r32 and here:
+
+| figure | base | ECO | metal | 1.1 GHz grade | `pdet6` base |
+|---|---|---|---|---|---|
+| sign-off (r32, recorded) | PASS, 28 checks | PASS, 29 | PASS, 29 | PASS, 28 | PASS, 28 (ECO revision 29) |
+| functional setup at SS | +38.4 ps | +38.8 ps | +38.4 ps | +39.2 ps | +47.6 ps |
+| hold at FF | +13.0 ps | +13.1 ps | +13.0 ps | +12.9 ps | +13.1 ps |
+| standard-cell area | 6,320.2 um2, met against 1.3 | 6,320.4 um2 | 6,320.2 um2 | 6,324.7 um2 | 5,710.6 um2 |
+| power on the workload | 89.34 mW, met against 1.3 | 89.34 mW | 89.34 mW | 97.53 mW, **miss** by 0.04 mW | 76.52 mW |
+| `clk` spread at SS, own check, at most 40 ps | 48.6 ps, **miss** | 48.6 ps, **miss** | 48.6 ps, **miss** | 33.0 ps | 41.0 ps, **miss** (ECO 41.4) |
+| SRAM clock leads, own check, 80 +- 10 ps | 66.7 to 94.2 ps, **miss** | 66.7 to 94.4 ps, **miss** | 66.7 to 94.2 ps, **miss** | u_weight2 66.5 ps, **miss** | u_weight3 69.2 ps, **miss** |
+| hold cells | 1,218 | 1,220 | 1,218 | 1,286, **miss** against 1,280 | 1,352 |
+| edge-pair change | | 16 of 200 cells, 0 moved | 18 spares, 39 nets | | ECO revision 16 of 200 |
+
+The tables below are release 1.5's figures of r30, the layouts before the
+mend, and are kept for comparison until they are rewritten from r32's
+reports; r30's layouts are no longer what `make signoff` builds.
 Timing is sign-off's, with extracted parasitics and 5 % OCV. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
@@ -172,25 +193,18 @@ The six-offset derivative, `pdet6`, beside the block's base revision:
 
 ## What is closed and what is open
 
-All six are signed off: the whole sign-off run gives SIGNOFF PASS on each
-from one clean build (r30) at commit 285ca93, recorded. Of the release runs (`signoff run
---release`) on the same build at the same commit, the derivative's base and
-ECO revisions passed (29 and 30 checks). The kernel stopped the derivative's
-and the block's ECO revisions for memory, four times in all, while three
-sign-off runs shared the machine and before any verdict; both were run
-again, and the block's ECO revision had not ended when this record was
-written, and the release runs of the block's
-base, metal and grade revisions were not run in this release's time (their
-layouts are r23's by hash, whose release runs passed at commit 7675464).
-Release 1.5 is therefore not tagged yet. The project's own checks pass on
-each of the six. The RTL of the block is frozen at
-commit 6212fed, with the outline above, as `doc/specification.rst` (section
-RTL freeze) records; this release adds only the define that leaves out two
-banks, whose absence gives the frozen netlist byte for byte. The edge-pair
-change is the patch in `eco/`, which the ECO and metal revisions and the
-derivative's ECO revision share, and the grade changes no RTL. No item is
-pending. Commits after 285ca93 change only the CI's equivalence target at six
-offsets, documents, records and pictures, none of which `make signoff` runs.
+All six give SIGNOFF PASS from one clean build (r32) at commit 5ee3ec7,
+recorded. A second build of the same RTL and flow gave the six layouts again
+by hash, and sign-off passed there on the derivative's two revisions and the
+block's base and ECO revisions, with the record check. The design is not
+fully signed off, because the project's own checks miss the clock-tree
+targets on five layouts and the grade's hold-cell count and its margin
+against the 1.0 GHz port delays (det_tready, -1.6 ps). Each miss stands in
+`signoff/pending` with its figure, and r32 gives the diagnosis of the tree.
+No release run was made on r32, and release 1.5 is not tagged. The RTL
+change after the freeze is the mend of `det_tvalid` (r31).
+
+The paragraphs below describe r30 and stay for comparison.
 
 The derivative meets every target of its own that the release sets: setup
 at SS +38.2 ps (at least +30), hold at FF +13.0 ps in the functional mode and
@@ -249,7 +263,8 @@ placement and early sign-off run on its placed DEF, and for the six-offset
 derivative its bench, coverage and mutants, synthesis, placement, floorplan
 check with its own bad case, target check, equivalence proof and early
 sign-off run. Each project check runs first on its own bad case and must fail
-there. CI passed in a dry run from a clean clone with an empty HOME in 21.4
+there. CI passed in a dry run from a clean clone with an empty HOME in 9
+minutes at commit e02592f, beside a build of the six layouts. Earlier, CI passed in a dry run from a clean clone with an empty HOME in 21.4
 minutes at commit b8154fe, beside the clean build of r30 and two sign-off
 runs on the machine; a first dry run at dfb58cc stopped in 17.1 minutes on
 the derivative's equivalence target, which then took the block's design

@@ -107,8 +107,8 @@ own checks, are in the record of r32 and here:
 | hold cells | 1,218 | 1,220 | 1,218 | 1,286, **miss** against 1,280 | 1,352 |
 | edge-pair change | | 16 of 200 cells, 0 moved | 18 spares, 39 nets | | ECO revision 16 of 200 |
 
-The tables below are release 1.5's figures of r30, the layouts before the
-mend, and are kept for comparison until they are rewritten from r32's
+The tables below are release 1.5's figures of r30 (clean build at commit
+285ca93), the layouts before the mend, and are kept for comparison until they are rewritten from r32's
 reports; r30's layouts are no longer what `make signoff` builds.
 Timing is sign-off's, with extracted parasitics and 5 % OCV. Figures that
 rest on the SRAMs' typical-only views are estimates.
@@ -195,8 +195,10 @@ The six-offset derivative, `pdet6`, beside the block's base revision:
 
 All six give SIGNOFF PASS from one clean build (r32) at commit 5ee3ec7,
 recorded. A second build of the same RTL and flow gave the six layouts again
-by hash, and sign-off passed there on the derivative's two revisions and the
-block's base and ECO revisions, with the record check. The design is not
+by hash, and sign-off (not recorded) passed there on all six, with the
+record check against `runs/signoff.csv`. The block's own checks ran on a
+trial build with equal hashes, since the derivative's misses stop the make
+before them. The design is not
 fully signed off, because the project's own checks miss the clock-tree
 targets on five layouts and the grade's hold-cell count and its margin
 against the 1.0 GHz port delays (det_tready, -1.6 ps). Each miss stands in

@@ -143,7 +143,7 @@ endef
 EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) PDET_EXTRACT_DEF=$(1) PDET_EXTRACT_SPEF=$(2) \
 	openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
-$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/route.tcl flow/eco.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
+$(FLOW_DIR)/reports/eco.txt: $(call sum,flow/route.tcl flow/eco.tcl flow/tree_balance.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_DIR)/7_route.odb) $(FLOW_COMMON)
 	$(call EXTRACT,$(FLOW_DIR)/7_route.def,$(FLOW_DIR)/7_route_rcx.spef)
 	$(call PNR,flow/eco.tcl)
 	$(call EXTRACT,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.spef)

@@ -159,7 +159,7 @@ puts [format "lite_clk: %d delay buffers at the root, %.1f ps from clk at SS" $a
 # buffer, and the closest setting stays.
 set offset 80.0
 set sizes [lmap size {4 8 16f} {set cell BUFx${size}_ASAP7_75t_$flop_vt}]
-set pin_buffer BUFx8_ASAP7_75t_$flop_vt
+set pin_buffer ${sram_pin_buffer}_ASAP7_75t_$flop_vt
 proc tree_points {root} {
     set points {}
     set pending [list $root]

@@ -20,7 +20,10 @@ proc violations {} {
 
 # legalize the changed cells, then route every net on a new, resized or moved
 # cell again; returns the counts of both
-proc legalize_and_route {masters drc_report} {
+# keep maps a net to the cells whose input pin on it was resized in place
+# with its routed shape covered. Such a net keeps its wire, unless another
+# changed cell is on it too.
+proc legalize_and_route {masters drc_report {keep {}}} {
     set changed {}
     set locked {}
     foreach inst [$::block getInsts] {
@@ -48,6 +51,21 @@ proc legalize_and_route {masters drc_report} {
             }
         }
     }
+    set kept 0
+    dict for {net cells} $keep {
+        set others 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst in $changed && $inst ni $cells} {
+                incr others
+            }
+        }
+        if {!$others} {
+            dict unset touched [$net getName]
+            incr kept
+        }
+    }
+    set ::kept_count $kept
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -189,4 +207,35 @@ proc recover_vt {setup_margin hold_margin} {
     }
     puts "vt recovery: [dict size $swapped] cells from SLVT to LVT, $slow taken back for slew"
     dict size $swapped
+}
+
+# a master whose PIN shapes cover every shape of the same pin of another
+# A cell resized to such a master at the same place keeps the via of its
+# routed wire on that pin, so the wire can stay.
+proc pin_boxes {master pin} {
+    set boxes {}
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+proc pin_covered {old_master new_master pin} {
+    set new_boxes [pin_boxes $new_master $pin]
+    foreach box [pin_boxes $old_master $pin] {
+        lassign $box x0 y0 x1 y1
+        set inside 0
+        foreach other $new_boxes {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    return 1
 }

@@ -51,3 +51,11 @@ set derivative_strip_blockage partials
 # margin of 30 ps. Hold cells therefore stay off paths with less setup slack
 # than 38 ps, the margin that the 1.1 GHz grade keeps for the same reason.
 set hold_setup_margin 38
+
+# SRAM pin buffers
+# With BUFx8 in front of the macro pins, u_weight3's pair at its fastest left
+# the macro clock 69.7 ps ahead of its launching registers on the extracted
+# wires (r33). A BUFx12f there lets the ECO stage size the pin buffer from
+# BUFx4f to BUFx12f without routing the feed's wire again, and the trial
+# layout then held every macro within 74.5 to 82.5 ps.
+set sram_pin_buffer BUFx12f

@@ -111,6 +111,7 @@ set vt_recovery_margin 38
 set hold_setup_margin ""
 set slew_margin_route ""
 set cluster_diameter ""
+set sram_pin_buffer BUFx8
 if {$grade != 1000} {
     source [file join [file dirname [info script]] grade_$grade.tcl]
 }

@@ -335,16 +335,29 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router violations; DRC and LVS pass on all six
      - 6,320.2 (base, metal), 6,320.4 (ECO), 6,324.7 (grade), 5,710.6 (pdet6)
 
-``pdet_place.png`` is the placed layout of the base revision in r32
-(``make picture``), ``pdet_route.png`` the routed layout of the base revision
-in r32 (``make route-picture``), ``pdet_clk_tree.png`` the ``clk`` tree of
-the base revision's final layout in r32, its nets over the macros
-(``make clock-picture``), ``pdet_eco_area.png`` the part of the ECO
-revision's layout that r10 edited, ``pdet_1100_route.png`` the routed layout
-of the 1.1 GHz grade in r32 (``make grade-route-picture``), and
-``pdet_metal_area.png`` the pair-enable area of the metal revision in r32,
+   * - `r33 <r33_tree_recovery.rst>`_
+     - feef6a0 trials; f9e6832, clean build
+     - seven trial ECO stages of base, grade and pdet6; six layouts to GDS
+       and hand-off views, recorded sign-off (see the record), own checks
+       pass on all six
+     - +39.7 (base), +40.3 (ECO), +43.5 (pdet6), sign-off; +39.2 (grade,
+       flow)
+     - 0
+     - +13.1 (base, ECO), +12.8 (pdet6) ps func FF, sign-off
+     - 3 and 2 (base), 4 and 11 (grade), 1 and 1 (pdet6)
+     - 0 router violations; DRC and LVS pass where sign-off ended
+     - 6,317.1 (base), 6,317.3 (ECO), 5,679.0 (pdet6), final with taps
+
+``pdet_place.png`` is the placed layout of the base revision in r33
+(``make picture``), ``pdet_route.png`` the routed layout
+of the base revision in r33 (``make route-picture``), ``pdet_clk_tree.png``
+the ``clk`` tree of the base revision's final layout in r33, its nets over
+the macros (``make clock-picture``), ``pdet_eco_area.png`` the part of the
+ECO revision's layout that r10 edited, ``pdet_1100_route.png`` the routed
+layout of the 1.1 GHz grade in r33 (``make grade-route-picture``), and
+``pdet_metal_area.png`` the pair-enable area of the metal revision in r33,
 with the spares that it used picked out (``make metal-picture``).
-``pdet6_place.png``, ``pdet6_route.png`` and ``pdet6_clk_tree.png`` are the
-placed and routed layouts of the six-offset derivative and its ``clk`` tree
-in r32
+``pdet6_place.png`` is the placed layout of the six-offset derivative in
+r33, and ``pdet6_route.png`` and
+``pdet6_clk_tree.png`` are its routed layout and ``clk`` tree in r33
 (``make pdet6-picture``, ``pdet6-route-picture``, ``pdet6-clock-picture``).

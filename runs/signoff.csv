@@ -43,12 +43,12 @@ pdet-metal,bench_pixel_rate_pct,100.005
 pdet-metal,bench_row_stall_cycles,0
 pdet-metal,bench_stream_end_ns,284409
 pdet-metal,bench_stream_start_ns,27101
-pdet-metal,cell_area_um2,6320.15
+pdet-metal,cell_area_um2,6317.06
 pdet-metal,core_area_um2,53739.8
 pdet-metal,die_area_um2,56036.2
 pdet-metal,excepted_endpoints,6437
 pdet-metal,exceptions,13
-pdet-metal,hold_slack_ns,0.012986
+pdet-metal,hold_slack_ns,0.013052
 pdet-metal,max_delays_ns,3
 pdet-metal,metal_cells_added,0
 pdet-metal,metal_cells_moved,0
@@ -56,11 +56,11 @@ pdet-metal,metal_cells_removed,0
 pdet-metal,metal_cells_resized,0
 pdet-metal,multicycles,1
 pdet-metal,period_ns,1
-pdet-metal,power_mw,89.3352
-pdet-metal,setup_slack_ns,0.038434
+pdet-metal,power_mw,89.334
+pdet-metal,setup_slack_ns,0.039801
 pdet-metal,synth_cells,27435
 pdet-metal,timed_endpoints,44340
-pdet-metal,wire_length_um,851584
+pdet-metal,wire_length_um,851487
 pdet6-base,bench_cycles,277753
 pdet6-base,bench_pixel_rate_pct,100.005
 pdet6-base,bench_row_stall_cycles,0
@@ -105,17 +105,17 @@ pdet_1100,bench_pixel_rate_pct,100.005
 pdet_1100,bench_row_stall_cycles,0
 pdet_1100,bench_stream_end_ns,258812
 pdet_1100,bench_stream_start_ns,24661
-pdet_1100,cell_area_um2,6324.72
+pdet_1100,cell_area_um2,6324.21
 pdet_1100,core_area_um2,53739.8
 pdet_1100,die_area_um2,56036.2
 pdet_1100,excepted_endpoints,6437
 pdet_1100,exceptions,13
-pdet_1100,hold_slack_ns,0.012893
+pdet_1100,hold_slack_ns,0.012987
 pdet_1100,max_delays_ns,2.727
 pdet_1100,multicycles,1
 pdet_1100,period_ns,0.909
-pdet_1100,power_mw,97.5281
-pdet_1100,setup_slack_ns,0.039202
+pdet_1100,power_mw,97.5306
+pdet_1100,setup_slack_ns,0.039269
 pdet_1100,synth_cells,27484
 pdet_1100,timed_endpoints,44342
-pdet_1100,wire_length_um,857624
+pdet_1100,wire_length_um,857567

@@ -110,7 +110,9 @@ The grade's recorded run was started by hand at 22:41, in the same clone
 with the command that the make gives it (``signoff run
 signoff/pdet_1100.toml --record -j 5``, into a folder of its own), beside the
 block's base and ECO runs, so that it could end within the session; the
-grade run that the make started at 23:11 was stopped at once. The metal revision's recorded run, started by the make at 22:59, had not ended when this record was written, so the metal revision is not signed off by this build.
+grade run that the make started at 23:11 was stopped at once. The metal revision's recorded run was started by the make at 22:59 and
+ended at 23:35. Because its grade run was stopped, the make ended with an
+error on that target, so ``make signoff`` itself did not end with exit 0.
 An unrecorded run of the metal revision and one of the grade, started at
 22:07 beside the make's runs, were stopped for memory: the kernel ended the
 metal one after its placement, frozen and LVS checks had passed, and the

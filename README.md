@@ -150,7 +150,7 @@ figures end worse than r30's and stay open: on the base and ECO revisions, setup
 ## What is closed and what is open
 
 The clean build of r33 at commit f9e6832 gives SIGNOFF PASS, recorded, on
-the base and ECO revisions, the 1.1 GHz grade and the derivative's base and ECO revisions. The metal revision's recorded sign-off run of this build had not ended when this was written, so the metal revision is not signed off by r33; its own checks passed, and an unrecorded run of it on the same layout passed placement, frozen and LVS before it was stopped for memory. The grade's recorded run was started by hand, with the command that `make signoff` gives it, while the block's first two ran, so that it ended within the session; the run that the make then started was stopped. The project's own checks pass on every layout that
+the base, ECO and metal revisions, the 1.1 GHz grade and the derivative's base and ECO revisions. The grade's recorded run was started by hand, with the command that `make signoff` gives it, while the block's first two ran, so that it ended within the session; the run that the make then started was stopped, so the make itself ended with an error on that target although every sign-off run and own check passed. The project's own checks pass on every layout that
 they ran on: the floorplan, spares and chains, the SLVT share, the hold
 cells, setup at SS, the trees as built, latency, spread and SRAM leads,
 overflow (on the derivative also the strip's), slew, the port registers'

@@ -119,7 +119,7 @@ through a macro) are estimates.
 | throughput | one pixel per cycle, no stall | 100.005 %, 0 stalls | 100.005 %, 0 stalls | 100.005 %, 0 stalls | 100.005 %, 0 stalls at 0.909 ns | 100.005 %, 0 stalls | 100.005 %, 0 stalls |
 | cells after synthesis, placed | about 27,500 (`pdet6` 25,000) after synthesis | 27,465, 38,413 | 27,435, 38,413 | 27,435, 38,413 | 27,484, 38,427 | 25,309, 34,301 | 25,137, 34,303 |
 | standard-cell area, utilization | release 1.4: at most 0.5 % above 1.3's 6,327.2 um2 (grade 6,355.4) | 6,317.1 um2, 54.11 % | 6,317.3 um2, 54.11 % | 6,317.1 um2, 54.11 % | 6,324.2 um2, 54.13 % | 5,679.0 um2, 53.97 % | 5,679.1 um2, 53.97 % |
-| power at SS on the workload | release 1.4: not above 1.3's 89.38 mW (grade 97.49 mW) | 89.34 mW; clock 2.85, leakage 2.18 | 89.33 mW; clock 2.85, leakage 2.18 | 89.33 mW; clock 2.85, leakage 2.18 | 97.53 mW; clock 3.05, leakage 2.22 | 76.43 mW; clock 2.71, leakage 1.87 | 76.43 mW; clock 2.71, leakage 1.87 |
+| power at SS on the workload | release 1.4: not above 1.3's 89.38 mW (grade 97.49 mW) | 89.34 mW; clock 2.85, leakage 2.18 | 89.33 mW; clock 2.85, leakage 2.18 | 89.33 mW; clock 2.85, leakage 2.18 | 97.53 mW, **miss** by 0.04 mW; clock 3.05, leakage 2.22 | 76.43 mW; clock 2.71, leakage 1.87 | 76.43 mW; clock 2.71, leakage 1.87 |
 | static IR drop | at most 2 % per rail | 1.466 % | 1.466 % | 1.466 % | 1.606 % | 1.462 % | 1.462 % |
 | router DRC, DRC, LVS | clean | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass | 0 router markers; DRC and LVS pass |
 | coverage and mutants | 90 % lines and branches | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % | 100 % and 100 %; mutants 96.7 % and 90 % |
@@ -162,6 +162,10 @@ not tagged. The RTL change after the freeze is the mend of `det_tvalid`
 
 Open and weak points, written down in the run records:
 
+- The grade's workload power is 97.53 mW against release 1.4's target of
+  not above 1.3's 97.49 mW, a miss of 0.04 mW (r30 missed it by 0.08 mW).
+  The target has no script of its own and stands here, not in
+  `signoff/pending`.
 - The grade's hold-cell count stands at 1,278 against its limit of 1,280,
   its `det_tready` margin against the 1.0 GHz port delays at +3.4 ps, and
   its mean `clk` latency at 337.7 ps against at most 340 ps.

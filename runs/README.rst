@@ -340,13 +340,15 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - seven trial ECO stages of base, grade and pdet6; six layouts to GDS
        and hand-off views, recorded sign-off (see the record), own checks
        pass on all six
-     - +39.7 (base), +40.3 (ECO), +43.5 (pdet6), sign-off; +39.2 (grade,
-       flow)
+     - +39.7 (base), +40.3 (ECO), +39.8 (metal), +39.3 (grade), +43.5
+       (pdet6 base), +42.6 (pdet6 ECO), sign-off
      - 0
-     - +13.1 (base, ECO), +12.8 (pdet6) ps func FF, sign-off
+     - +13.1 (base, ECO, metal), +13.0 (grade), +12.8 (pdet6 base), +13.1
+       (pdet6 ECO) ps func FF, sign-off
      - 3 and 2 (base), 4 and 11 (grade), 1 and 1 (pdet6)
-     - 0 router violations; DRC and LVS pass where sign-off ended
-     - 6,317.1 (base), 6,317.3 (ECO), 5,679.0 (pdet6), final with taps
+     - 0 router violations; DRC and LVS pass on all six
+     - 6,317.1 (base, metal), 6,317.3 (ECO), 6,324.2 (grade), 5,679.0 (pdet6
+       base), 5,679.1 (pdet6 ECO), final with taps
 
 ``pdet_place.png`` is the placed layout of the base revision in r33
 (``make picture``), ``pdet_route.png`` the routed layout

@@ -137,6 +137,86 @@ the scan shift through every chain and the four-state reset on each
 netlist, and on the grade ``det_tready`` at +3.4 ps against the 1.0 GHz port
 delays.
 
+Against release 1.5's layouts (r30)
+-----------------------------------
+
+Every configuration has less standard-cell area than in r30 (base 6,317.1
+against 6,396.2 um2, grade 6,324.2 against 6,344.2, derivative 5,679.0
+against 5,708.6), and the base, ECO and metal revisions now meet release
+1.4's area and power targets. Hold cells fell on the block's three
+revisions (1,180, 1,182 and 1,180 against 1,328, 1,332 and 1,328) and on
+the derivative (1,302 and 1,304 against 1,404), and rose on the grade
+(1,278 against 1,130).
+
+These figures end worse than r30's, though each meets its target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - figure
+     - r30
+     - r33
+   * - base and ECO
+     - setup at FF
+     - +254.7, +255.3 ps
+     - +235.4, +235.4 ps
+   * - base and ECO
+     - clock skew, sign-off
+     - 30.6, 30.5 ps
+     - 32.0, 32.0 ps
+   * - base and ECO
+     - port skew, sign-off
+     - 15.3 ps
+     - 18.4 ps
+   * - base and ECO
+     - worst slew, flow
+     - 257.2, 266.8 ps
+     - 260.6, 273.4 ps
+   * - base
+     - setup at SS
+     - +39.8 ps
+     - +39.7 ps
+   * - grade
+     - setup at SS, flow
+     - +41.7 ps
+     - +39.2 ps
+   * - grade
+     - hold cells
+     - 1,130
+     - 1,278
+   * - grade
+     - overflow after repair
+     - 3 tracks
+     - 11 tracks
+   * - grade
+     - ``lite_clk`` and ``link_clk`` spread
+     - 27.5, 6.5 ps
+     - 28.7, 7.1 ps
+   * - derivative
+     - hold at FF, base revision
+     - +13.0 ps
+     - +12.8 ps
+   * - derivative
+     - power on the workload
+     - 76.28 mW
+     - 76.43 mW
+   * - derivative
+     - overflow before and after repair
+     - 0 and 0
+     - 1 and 1
+   * - derivative
+     - port skew, sign-off
+     - 12.8 ps
+     - 13.0 ps
+   * - derivative
+     - setup at TT and FF, base revision
+     - +205.3, +264.1 ps
+     - +188.7, +258.0 ps
+
+The grade's workload power is 97.53 mW, against r30's 97.57 mW and release
+1.4's target of 97.49 mW.
+
 Not run
 -------
 

@@ -137,6 +137,27 @@ the scan shift through every chain and the four-state reset on each
 netlist, and on the grade ``det_tready`` at +3.4 ps against the 1.0 GHz port
 delays.
 
+Clock figures of the recorded runs (``report.json``, figures, in ns unless
+named ps). Sign-off gives the mean arrival per clock, mode and corner, and
+``clock_skew_ns`` and ``port_skew_ns`` as the largest over all of them, so
+the grade's largest mean latency (344.7 ps) is ``lite_clk``'s and its
+``clk`` mean at SS is 337.8 ps::
+
+    pdet-base   clk SS 0.3112  lite_clk SS 0.2980  clock_skew 0.0320  port_skew 0.0184  clock_slew_ps 27.9
+    pdet-eco    clk SS 0.3112  lite_clk SS 0.2980  clock_skew 0.0320  port_skew 0.0184  clock_slew_ps 27.9
+    pdet-metal  clk SS 0.3112  lite_clk SS 0.2980  clock_skew 0.0320  port_skew 0.0184  clock_slew_ps 27.9
+    pdet_1100   clk SS 0.3378  lite_clk SS 0.3447  clock_skew 0.0326  port_skew 0.0181  clock_slew_ps 33.3
+    pdet6-base  clk SS 0.2987  lite_clk SS 0.2915  clock_skew 0.0244  port_skew 0.0130  clock_slew_ps 34.2
+    pdet6-eco   clk SS 0.2986  lite_clk SS 0.2915  clock_skew 0.0244  port_skew 0.0130  clock_slew_ps 34.2
+
+The ``clk SS`` and ``lite_clk SS`` columns are ``clock_arrival_clk_func_SS_ns``
+and ``clock_arrival_lite_clk_func_SS_ns``. The grade's port skew of 18.1 ps is
+``lite_clk`` at FF, and the derivative's 13.0 ps comes from shift mode.
+
+The ECO stage's reports give the derivative's ECO revision 8 cells added, 8
+removed and 0 moved, and its last check 2 hold cells at FF, so 10 of 200,
+as sign-off's ``eco_cells_added_moved`` records.
+
 Against release 1.5's layouts (r30)
 -----------------------------------
 

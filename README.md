@@ -96,7 +96,8 @@ picked out (`make metal-picture`), all drawn from r33's layouts.
 
 The layouts are r33's: a clean build at commit f9e6832, whose recorded
 sign-off runs are in `runs/signoff.csv` (what is closed and what is open
-says which ended). Timing is
+says which ended), and the per-clock figures behind the clock rows are in
+the run record of r33. Timing is
 sign-off's, with extracted parasitics and 5 % OCV, at SS, TT and FF. Figures
 that rest on the SRAMs' typical-only views (power, drop and every path
 through a macro) are estimates.

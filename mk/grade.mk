@@ -44,7 +44,8 @@ port-delays: $(FLOW_DIR)/reports/port_delays.txt
 .PHONY: port-delays
 
 # make handoff and make signoff take the grade in too
+# the grade's sign-off run reads the grade's design file
 ifeq ($(GRADE)-$(OFFSETS),1000-8)
 handoff: grade-handoff
-signoff: grade-handoff $(GRADE_BUILD)/design.json
+signoff-run-pdet_1100: $(GRADE_BUILD)/design.json
 endif

@@ -47,10 +47,11 @@ include tools/pdet.mk
 SUMS := $(BUILD)/sums
 sum = $(patsubst %,$(SUMS)/%.sum,$(1))
 
+# Each make writes the new sum to a file of its own, since the sub-makes of
+# the own checks can check one input at the same time.
 $(SUMS)/%.sum: % FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $< | cut -d' ' -f1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 

@@ -90,9 +90,9 @@ The grade's hold-cell count stays within 2 of its limit.
 Clean build
 -----------
 
-A fresh clone at commit f9e6832, with the locked copy of the limits beside
-it but no ``../shared/lock`` above it, and an empty build folder, ran from
-21:01::
+A fresh clone at commit f9e6832, with the project's copy of the limits but
+without the locked originals that the ``lock`` check compares it with, and
+an empty build folder, ran from 21:01::
 
     make -k -j2 signoff THREADS=7 SIGNOFF_FLAGS="--record -j 7"
 
@@ -118,7 +118,7 @@ An unrecorded run of the metal revision and one of the grade, started at
 metal one after its placement, frozen and LVS checks had passed, and the
 grade's was stopped by hand.
 
-The ``lock`` check had no ``../shared/lock`` to compare with there, so it
+The ``lock`` check had no locked originals to compare with there, so it
 reads not applicable. At f9e6832 in the working tree, where the lock stands
 above the project, ``signoff run --only lock`` passed for ``pdet``,
 ``pdet_1100`` and ``pdet6``.

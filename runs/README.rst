@@ -349,6 +349,16 @@ standard-cell area of the netlist after the scan swap, without the SRAMs.
      - 0 router violations; DRC and LVS pass on all six
      - 6,317.1 (base, metal), 6,317.3 (ECO), 6,324.2 (grade), 5,679.0 (pdet6
        base), 5,679.1 (pdet6 ECO), final with taps
+   * - `r34 <r34_clean_make_signoff.rst>`_
+     - 0c643af and 6a300de, clean builds
+     - ``make signoff`` from clean checkouts, six layouts to GDS, recorded
+       sign-off and own checks; layouts equal to r33's by hash
+     - as r33
+     - 0
+     - as r33
+     - as r33
+     - as r33
+     - as r33
 
 ``pdet_place.png`` is the placed layout of the base revision in r33
 (``make picture``), ``pdet_route.png`` the routed layout

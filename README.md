@@ -94,17 +94,17 @@ picked out (`make metal-picture`), all drawn from r33's layouts.
 
 ## Targets and results
 
-The layouts are r33's: a clean build at commit f9e6832, whose recorded
-sign-off runs are in `runs/signoff.csv` (what is closed and what is open
-says which ended), and the per-clock figures behind the clock rows are in
-the run record of r33. Timing is
+The layouts are those of the clean build of r34 at commit 6a300de, whose
+recorded sign-off runs are in `runs/signoff.csv`. Its six `final.def` files
+are equal by hash to those of r33, so the figures are the same, and the
+per-clock figures behind the clock rows are in the run record of r33. Timing is
 sign-off's, with extracted parasitics and 5 % OCV, at SS, TT and FF. Figures
 that rest on the SRAMs' typical-only views (power, drop and every path
 through a macro) are estimates.
 
 | target | specification and release | base | ECO | metal | 1.1 GHz grade | `pdet6` base | `pdet6` ECO |
 |---|---|---|---|---|---|---|---|
-| sign-off (r33, recorded) | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks |
+| sign-off (r34, recorded, `make signoff`) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
 | setup, functional mode, SS / TT / FF | met; release margin +30 ps at SS (1.3's +36.8, grade +37.9) | +39.7 / +188.0 / +235.4 ps | +40.3 / +188.0 / +235.4 ps | +39.8 / +188.0 / +235.4 ps | +39.3 / +169.6 / +234.8 ps at 0.909 ns | +43.5 / +188.7 / +258.0 ps | +42.6 / +186.0 / +258.0 ps |
 | hold, functional mode, SS / TT / FF | met; release margin +10 ps at FF | +26.2 / +19.8 / +13.1 ps | +27.4 / +19.8 / +13.1 ps | +26.3 / +19.8 / +13.1 ps | +32.3 / +21.1 / +13.0 ps | +23.0 / +18.5 / +12.8 ps | +23.1 / +18.5 / +13.1 ps |
 | shift mode: setup at SS, hold at FF | met; +10 ps of hold at FF | +2,103.3 ps, +13.1 ps | +2,103.4 ps, +13.1 ps | +2,103.3 ps, +13.1 ps | +2,172.7 ps, +13.0 ps | +2,143.9 ps, +13.1 ps | +2,143.9 ps, +13.1 ps |
@@ -140,13 +140,16 @@ The project's own checks on the same layouts (`flow/check_targets.py` and
 
 ## What is closed and what is open
 
-The clean build of r33 at commit f9e6832 gives SIGNOFF PASS, recorded, on
-the base, ECO and metal revisions, the 1.1 GHz grade and the derivative's base and ECO revisions. The grade's recorded run was started by hand, with the command that `make signoff` gives it, while the block's first two ran, so that it ended within the session; the run that the make then started was stopped, so the make itself ended with an error on that target although every sign-off run and own check passed. The project's own checks pass on every layout that
-they ran on: the floorplan, spares and chains, the SLVT share, the hold
+One `make signoff` from a clean checkout at commit 6a300de (r34) gives
+SIGNOFF PASS, recorded, on the base, ECO and metal revisions, the 1.1 GHz
+grade and the derivative's base and ECO revisions, with the `lock` check
+judged, and ends with exit 0. The project's own checks pass on every layout
+that they ran on: the floorplan, spares and chains, the SLVT share, the hold
 cells, setup at SS, the trees as built, latency, spread and SRAM leads,
 overflow (on the derivative also the strip's), slew, the port registers'
 clocks, the scan shift through every chain, the four-state reset and the
-grade's margin against the 1.0 GHz port delays. They ran on the clean build: the derivative's within its `make signoff`, the block's four by `make own-checks own-checks-eco own-checks-metal grade-own-checks` beside its sign-off runs. Nothing stands in
+grade's margin against the 1.0 GHz port delays. They ran within the same
+`make signoff`. Nothing stands in
 `signoff/pending`. No release run (`--release`) was made, and release 1.5 is
 not tagged. The RTL change after the freeze is the mend of `det_tvalid`
 (r31).
@@ -206,10 +209,8 @@ derivative its bench, coverage and mutants, synthesis, placement, floorplan
 check with its own bad case, target check, equivalence proof and early
 sign-off run. Each project check runs first on its own bad case and must fail
 there. CI passed in a dry run from a clean clone with an empty HOME in
-1,107 s (18.5 minutes) at commit f9e6832, beside the clean build of r33.
-Commits after f9e6832 change only documents, run records, pictures and
-`runs/signoff.csv`; sign-off's lock check passed at f9e6832 for `pdet`,
-`pdet_1100` and `pdet6`.
+936 s (15.6 minutes) at commit 6a300de, beside the clean build of r34.
+Commits after 6a300de change only documents and run records.
 
 `make place` stops after placement, and `make picture` and
 `make route-picture` draw the layout. `make grade-TARGET` makes any target

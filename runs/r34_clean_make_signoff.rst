@@ -94,5 +94,8 @@ Not run
 -------
 
 No release run (``--release``) was made, and release 1.5 is not tagged.
+Both builds ran ``make -k -j2``; a full ``make signoff`` without ``-j`` was
+not run, and its order of the grade's design file and run rests on
+``make -n signoff`` alone.
 The grade's workload power (97.53 mW against 97.49 mW) stays a miss, as in
 r33.
